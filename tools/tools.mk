@@ -36,11 +36,11 @@ endef
 # the stage scripts source the router's own commands from these hooks when they are present
 export PNR_HOOKS = tools/hooks
 
-# $(1): script in flow/, $(2): log name, $(3): settings for the script
+# $(1): script in flow/, $(2): log name, $(3): settings for the script, $(4): log folder if not $(PNR_DIR)
 define run_layout
-@mkdir -p $(PNR_DIR)
-$(3) $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(PNR_DIR)/$(2).log flow/$(1).tcl > /dev/null \
-  || { tail -20 $(PNR_DIR)/$(2).log; exit 1; }
+@mkdir -p $(or $(4),$(PNR_DIR))
+$(3) $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(or $(4),$(PNR_DIR))/$(2).log flow/$(1).tcl > /dev/null \
+  || { tail -20 $(or $(4),$(PNR_DIR))/$(2).log; exit 1; }
 endef
 
 # simulation
