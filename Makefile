@@ -108,11 +108,17 @@ route: $(PNR_DIR)/route.odb
 gds: $(PNR_DIR)/final.gds
 
 # hand-off views, one session a corner
-$(eval $(call stamp,views,$(PNR_DIR)/final.odb flow/views.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),$(LAYOUT_STAMPS)))
+# their stamp, logs and run-time files stay beside them, so that the layout folder is only read
+VIEWS_RUN = $(VIEWS_DIR)/run
+$(shell mkdir -p $(VIEWS_RUN))
+VIEW_SETTINGS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_RUN=$(VIEWS_RUN)
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(LAYOUT_STAMPS)/views.sum
-	$(call run_layout,views,views_slow,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow)
-	$(call run_layout,views,views_fast,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast)
+$(eval $(call stamp,views,$(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS),$(VIEWS_RUN)))
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_RUN)/views.sum
+	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	$(call run_layout,views,slow,$(VIEW_SETTINGS) VIEW_CORNER=slow,$(VIEWS_RUN))
+	$(call run_layout,views,fast,$(VIEW_SETTINGS) VIEW_CORNER=fast,$(VIEWS_RUN))
 
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 

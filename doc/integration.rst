@@ -6,15 +6,34 @@ The switch carries nine instances of Niter-PFX, one per port. Each sits between 
 Views
 -----
 
+``make views`` writes the hand-off set from the final database of the layout folder (``PNR_DIR``), which for the hand-off is the ECO database. Each corner has a session of its own, with only that corner's Liberty loaded.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
-   * - GDS, LEF abstract, Liberty timing model (slow and fast corner), netlist, SPEF, SDC
-     - ``make views`` from the ECO database
+     - File
+     - How it is written
+   * - layout
+     - ``niter_pfx.gds``
+     - copy of the merged GDS of the layout
+   * - abstract
+     - ``niter_pfx.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with the cover of M9 taken out again, so that the top's straps reach the VDD and VSS pins there. Signal pins stand on their layers, and M1 to M8 are covered, since the grid's via stacks pass M8 all over the block.
+   * - timing models
+     - ``niter_pfx_slow.lib``, ``niter_pfx_fast.lib``
+     - ``write_timing_model`` with the parasitics of the same corner, from the functional constraints without ``set_driving_cell``
+   * - netlist
+     - ``niter_pfx.v``
+     - ``write_verilog`` from the database, without fill, tap and decap cells, which have no signal pin
+   * - parasitics
+     - ``niter_pfx_slow.spef``, ``niter_pfx_fast.spef``
+     - ``extract_parasitics`` with the kit's rules, which hold a single model, so both files carry the same wires
+   * - constraints
+     - ``niter_pfx.sdc``
+     - ``write_sdc`` of the constraints the models were written from, with the reference pins of the port budgets resolved
 
-Each Liberty view is written in a session with one corner loaded, from constraints without the port driving cells, so that hold at the top is not hidden by the slow corner's clock-to-output or by a driver counted twice.
+The port driving cells are left out because a timing model counts the driving cell into every arc from an input, which hides hold at the top behind a driver counted twice. The models carry the block's clock tree as clock tree path delays, so the top times them with propagated clocks.
 
 Clocks and resets
 -----------------
