@@ -200,4 +200,6 @@ The ECO blocks and counts a request whose PASID prefix asks for privileged or ex
 Sizing
 ------
 
-``SLOTS`` is 4, the value that holds line rate with minimum-size TLPs (3.15 TLPs/ns, about 2.23 a cycle). The cell count at the first synthesis is recorded in the runs table.
+``SLOTS`` is 4, the value that holds line rate with minimum-size TLPs (3.15 TLPs/ns, about 2.23 a cycle), and the largest of its range of 2 to 4.
+
+The block was planned at about 80,000 cells. The first synthesis of the whole RTL at ``SLOTS`` = 4 gave 57,491 cells, and the RTL as frozen gives about 60,000 cells (19,420 of them flip-flops) and 10,200 um2 of cell area beside 19,263 um2 of macros. ``SLOTS`` cannot rise further, so the planned size is corrected to 60,000 cells. The outline is sized from this netlist at 56% starting utilization, and the layout adds about 14,000 cells of taps, clock tree and repair buffers.
