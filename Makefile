@@ -30,12 +30,16 @@ $(shell mkdir -p $(STAMPS))
 
 # hash stamps
 # a stamp is rewritten only when the hash of its inputs and settings changes, so a stage reruns on content, not on dates
-overrides = $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
+# a stage's stamp holds the values of the settings it reads, wherever they were set, so that
+# a check run with its own folder leaves the stamps of synthesis and layout alone
+CONFIG_VARIABLES := $(shell sed -n -E 's/^(export +)?([A-Z_0-9]+) *[:?]?=.*/\2/p' flow/config.mk)
+LAYOUT_VARIABLES = $(filter-out PNR_DIR PICTURE_RESOLUTION,$(CONFIG_VARIABLES))
+LAYOUT_VALUES = $(strip $(foreach name,$(LAYOUT_VARIABLES),$(name)=$($(name))))
 
 # $(1): stage, $(2): inputs, $(3): settings, $(4): folder of the stamp if not $(STAMPS)
 define stamp
 $(or $(4),$(STAMPS))/$(1).sum: $(2) FORCE
-	$$(file >$$@.settings,$(3) $$(overrides))
+	$$(file >$$@.settings,$(3))
 	@sha256sum $(2) $$@.settings | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -44,7 +48,7 @@ endef
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 export PNR_NETLIST = $(NETLIST)
 
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_SETTINGS)))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(strip $(SYNTH_SETTINGS))))
 
 $(NETLIST): $(STAMPS)/synth.sum
 	$(synthesize)
@@ -56,7 +60,7 @@ STAGES = floorplan place cts route finish
 STAGE_SCRIPTS = $(foreach stage,$(STAGES) views,flow/$(stage).tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 LAYOUT_INPUTS = $(FLOW_HELPERS) $(wildcard $(PNR_HOOKS)/*.tcl) flow/config.mk $(FUNC_SDC) $(SHIFT_SDC)
-LAYOUT_SETTINGS = $(LAYPNR) $(PNR_THREADS)
+LAYOUT_SETTINGS = $(LAYPNR) $(LAYOUT_VALUES)
 
 # layout stamps live in the layout folder, so that a trial folder set by PNR_DIR in the environment
 # neither reruns synthesis nor takes the stamps of build/pnr
@@ -85,7 +89,7 @@ $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 	@test -f $@ || { echo "no $@ beside $<"; exit 1; }
 
 # gds merge of the kit's cell views into the final DEF
-$(eval $(call stamp,gds,$(PNR_DIR)/final.def scripts/merge_gds.py flow/config.mk,$(PYTHON_EXE),$(LAYOUT_STAMPS)))
+$(eval $(call stamp,gds,$(PNR_DIR)/final.def scripts/merge_gds.py flow/config.mk,$(PYTHON_EXE) $(LAYOUT_VALUES),$(LAYOUT_STAMPS)))
 
 $(PNR_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sum
 	MERGE_DEF=$(PNR_DIR)/final.def MERGE_GDS=$@ $(PYTHON_EXE) scripts/merge_gds.py
@@ -123,8 +127,14 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_RUN)/views.sum
 views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
 # sign-off
+# the whole sign-off, then the project's own checks and the hand-off views, failing at the end if any failed
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN_NAME) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) check-faults || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
 
 early: $(PNR_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/early
@@ -147,9 +157,15 @@ test:
 tools-check:
 	$(check_tools)
 
+# the function checks on the sources, then the flow to gds and the layout checks on its result.
+# a miss fails unless signoff/pending lists it
+CI_SOURCE_CHECKS = lock,design,bench,coverage,mutants
+CI_LAYOUT_CHECKS = placement,macros,grid,routing,slack,sdc,constrained,exceptions
+
 ci: tools-check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) --out $(SIGNOFF_DIR)/ci_source
 	$(MAKE) early check-floorplan equiv
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(SIGNOFF_DIR)/ci_layout
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(TEST_DIR) $(SIGNOFF_DIR) $(STAMPS)
@@ -288,4 +304,18 @@ check-targets-fault: $(PNR_DIR)/place.def $(NETLIST)
 
 checks: check-scan check-reset-x check-targets
 
-.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks
+# each check, given its bad input, must reach its own verdict of failure; a crash before it does not count
+CHECK_FAULTS = check-scan-fault:check-scan check-reset-x-fault:check-reset-x check-targets-fault:check-targets
+
+check-faults:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for pair in $(CHECK_FAULTS); do \
+	  target=$${pair%%:*}; check=$${pair#*:}; log=$(CHECKS_DIR)/$$target.log; \
+	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then echo "$$target: $$check passed on its bad input"; status=1; \
+	  elif grep -q "^$$check: FAIL" $$log; then echo "$$target: $$check failed, as it must"; \
+	  else echo "$$target: stopped before $$check reached a verdict ($$log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks check-faults

@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is one run of the full-size design. Setup and hold are the worst slack at the slow and fast corner of the functional mode, read by sign-off where the stage is ``signoff`` and by the flow's last report otherwise. Area is the standard-cell area without fill and macros. The record of each run gives the cause and the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first_synthesis, first run
+     - synthesis
+     - -239 (estimate)
+     - not recorded
+     - not timed
+     - none
+     - none
+     - 9,896
+   * - first_synthesis, third run
+     - synthesis
+     - -38 (estimate)
+     - not recorded
+     - not timed
+     - none
+     - none
+     - 10,003
+   * - layout_1
+     - GDS
+     - -113.8
+     - -163.0
+     - -1.7
+     - 0
+     - 0 router markers, deck not run
+     - not recorded
+   * - signoff_1
+     - signoff
+     - +78.6
+     - 0
+     - -34.0
+     - 0
+     - 5,878 (V6 in the grid)
+     - 14,458
+   * - layout_2
+     - clock tree trials
+     - in the record
+     - in the record
+     - in the record
+     - not routed
+     - not run
+     - not recorded
+   * - layout_3
+     - GDS, sign-off timing
+     - +22.9
+     - 0
+     - +6.3
+     - 0
+     - 0 router markers
+     - 12,980
+   * - layout_4
+     - GDS, sign-off timing and DRC
+     - +13.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,949
+   * - signoff_2
+     - signoff, SIGNOFF PASS
+     - +13.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,949
+
+runs/signoff.csv holds the figures of the last whole sign-off run, which later runs are held to.
