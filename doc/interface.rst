@@ -194,7 +194,7 @@ For each TLP the block forms the sideband and, unless the TLP is blocked, edits 
 
 End-to-end prefixes, header, data and digest are never changed, and a blocked TLP leaves unchanged. The template DW is {100b, 0, template type, template payload}, always a well-formed local prefix. TLP order is kept. Output DW positions are not part of the contract, except that a TLP never has an idle DW between its start and its end, that a beat never carries more than ``SLOTS`` starts, and that the latency above holds.
 
-The queue class is the steering entry's class for the TLP's egress port when the TLP is a request with TH set and the function entry has the TPH enable. Otherwise it is the egress port's default queue class.
+The queue class is the steering entry's class for the TLP's egress port when the TLP is a request with TH set and the function entry has the TPH enable. Otherwise it is the egress port's default queue class, also for a malformed TLP.
 
 Block reasons
 -------------
@@ -393,7 +393,7 @@ Where requests meet
    * - An APB access while the core is in reset
      - It completes at once with PSLVERR and has no effect.
    * - An APB access cut off by ``rst_n``
-     - It completes with PSLVERR, or normally if the core had already acknowledged it. A write that was cut off may or may not have taken effect. A table write reaches every copy in one cycle, so the copies never differ. A clear cut off leaves some rows cleared in every copy.
+     - It completes with PSLVERR, or normally if the core had already acknowledged it. A write that was cut off may or may not have taken effect, and is never carried out after the reset ends. A table write reaches every copy in one cycle, so the copies never differ. A clear cut off leaves some rows cleared in every copy.
    * - Lookups during a clear
      - Each row reads its old entry until the clear has passed it, then zero.
    * - An APB access cut off by ``presetn``
