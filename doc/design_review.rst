@@ -151,3 +151,13 @@ Specification review
      - minor
      - Utilization counts synthesized cells before the scan swap; pin edges face their mirrored partner.
      - floorplan check in CI
+   * - V-7
+     - The interface did not say whether a register or table write cut off by ``rst_n`` may still be carried out after the release, and a replayed table write with reset values would zero function entry 0 in every copy.
+     - serious
+     - A cut-off write is never carried out after the reset ends. The RTL already behaved so; the bench now checks it at six points of a table write.
+     - ``resets``
+   * - V-8
+     - A malformed TLP had no stated queue class.
+     - minor
+     - It takes its egress port's default queue class, as other TLPs without the TPH rule do.
+     - not checked by the bench
