@@ -86,6 +86,9 @@ export EAST_PORT_REGISTERS = u_edit.u_egress.tx_* u_edit.u_egress.credit_in* u_e
 export EAST_REGION_WIDTH = 15
 export SPARE_CELLS = NAND2x1_ASAP7_75t_R:4 NOR2x1_ASAP7_75t_R:4 AO22x1_ASAP7_75t_R:2 INVx1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:2
 export SETUP_MARGIN = 0.0
+# R6: 21 ps of uncertainty and 71 ps kept for the block term of the eco
+export DECISION_REGISTERS = g_lane*.u_lane.decision6*
+export DECISION_UNCERTAINTY = 92
 export HOLD_MARGIN = 0.005
 
 # cts

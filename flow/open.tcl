@@ -24,6 +24,11 @@ proc read_constraints {} {
     }
   }
   set_mode func
+
+  # decision registers keep room for one more block term, so their setup is repaired against
+  # the specification's uncertainty plus that margin
+  set decision_clocks [get_pins -hierarchical $::env(DECISION_REGISTERS)/CLK]
+  set_clock_uncertainty -setup $::env(DECISION_UNCERTAINTY) $decision_clocks
   run_hook constraints
 }
 

@@ -96,7 +96,9 @@ if {!$::env(TARGETS_CLOCKS)} {
   exit [expr {$failures ? 1 : 0}]
 }
 
-# parasitics of the routed layout, one set for both corners
+# parasitics of the routed layout, one set for both corners, with the platform's via resistances,
+# which the technology LEF leaves near zero
+source $::env(RC_TCL)
 define_process_corner -ext_model_index 0 extracted
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(TARGETS_SPEF)
@@ -160,6 +162,18 @@ foreach scene {slow fast} {
   judge [expr {$worst_offset <= $allowed}] \
     [format "%s: port registers within %.1f ps of the mean, allowed %.1f ps (worst %s)" \
       $scene $worst_offset $allowed $worst_register]
+}
+
+# decision registers keep room for one more block term
+set decision_pins [get_pins -hierarchical $::env(DECISION_REGISTERS)/D]
+judge [expr {[llength $decision_pins] > 0}] "[llength $decision_pins] decision register inputs"
+if {[llength $decision_pins]} {
+  set path [lindex [find_timing_paths -to $decision_pins -path_delay max -scenes slow] 0]
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  judge [expr {$slack >= $::env(DECISION_MARGIN_PS)}] \
+    [format "slow: decision registers keep %.1f ps of setup slack, at least %s (worst %s)" \
+      $slack $::env(DECISION_MARGIN_PS) $endpoint]
 }
 
 puts [expr {$failures ? "targets FAIL: $failures" : "targets PASS"}]
