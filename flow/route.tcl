@@ -30,3 +30,11 @@ run_hook detailed_route_end
 report_stage
 run_hook route_end
 save_stage route
+
+# a marker left by the router stops the flow here, with the routed DEF kept for a look
+set report [open $::env(PNR_DIR)/route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+if {$markers > 0} {
+  error "detailed routing left $markers markers in route_drc.rpt"
+}
