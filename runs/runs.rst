@@ -79,4 +79,21 @@ Each row is one run of the full-size design. Setup and hold are the worst slack 
      - 0
      - 12,949
 
+   * - R6 margin, seed 1
+     - routing
+     - +14.3 (flow)
+     - 0
+     - +7.8 (flow)
+     - 0
+     - 4 router markers, 1 short in LVS
+     - not recorded
+   * - signoff_3
+     - signoff, DRC open
+     - +22.7
+     - 0
+     - +7.2
+     - 0
+     - 2 (V0.M1.AUX.3)
+     - 12,943
+
 runs/signoff.csv holds the figures of the last whole sign-off run, which later runs are held to.
