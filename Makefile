@@ -56,7 +56,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # layout
-STAGES = floorplan place cts route finish
+STAGES = floorplan place cts route repair finish
 STAGE_SCRIPTS = $(foreach stage,$(STAGES) views,flow/$(stage).tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 LAYOUT_INPUTS = $(FLOW_HELPERS) $(wildcard $(PNR_HOOKS)/*.tcl) flow/config.mk $(FUNC_SDC) $(SHIFT_SDC)
@@ -79,7 +79,8 @@ $(eval $(call layout_stage,floorplan,$(NETLIST),floorplan))
 $(eval $(call layout_stage,place,$(PNR_DIR)/floorplan.odb,place))
 $(eval $(call layout_stage,cts,$(PNR_DIR)/place.odb,cts))
 $(eval $(call layout_stage,route,$(PNR_DIR)/cts.odb,route))
-$(eval $(call layout_stage,finish,$(PNR_DIR)/route.odb,final))
+$(eval $(call layout_stage,repair,$(PNR_DIR)/route.odb,repair))
+$(eval $(call layout_stage,finish,$(PNR_DIR)/repair.odb,final))
 
 # each stage writes a DEF beside its database, and the last one the netlist too
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb
@@ -95,7 +96,7 @@ $(PNR_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sum
 	MERGE_DEF=$(PNR_DIR)/final.def MERGE_GDS=$@ $(PYTHON_EXE) scripts/merge_gds.py
 
 # floorplan, pin and layer targets of the routed design
-check-floorplan: $(PNR_DIR)/route.def
+check-floorplan: $(PNR_DIR)/repair.def
 	CHECK_DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
 # layout picture
@@ -109,6 +110,7 @@ floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
+repair: $(PNR_DIR)/repair.odb
 gds: $(PNR_DIR)/final.gds
 
 # hand-off views, one session a corner
@@ -172,7 +174,7 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan place cts route gds views signoff early check-floorplan picture equiv test tools-check ci clean FORCE
+.PHONY: synth floorplan place cts route repair gds views signoff early check-floorplan picture equiv test tools-check ci clean FORCE
 
 # project checks
 CHECKS_DIR = build/checks

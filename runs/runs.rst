@@ -96,4 +96,13 @@ Each row is one run of the full-size design. Setup and hold are the worst slack 
      - 2 (V0.M1.AUX.3)
      - 12,943
 
+   * - signoff_4
+     - signoff, SIGNOFF PASS
+     - +22.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12,943
+
 runs/signoff.csv holds the figures of the last whole sign-off run, which later runs are held to.

@@ -52,7 +52,7 @@ Report lines::
     fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length'
          at (104.30, 85.72) in niter_pfx, (113.62, 46.84) in niter_pfx; stock blocks have none
 
-The two markers sit on the input pins of ``_071469_`` (OAI21x1) and ``_083167_`` (OR2x2), where the router drew a short M1 stub on the pin, with an end patch 7 nm wider than the pin, over the cell's own V0. The router's checker does not know the rule, so the flow did not see it. The markers are listed in signoff/pending. Routing with seed 3 from the same clock-tree database left the same two markers at the same places (sign-off's DRC alone, on that layout), so they follow from the placement of the two cells and their pin access, not from the seed. Moving or resizing the two cells and rerouting their nets, as a scripted stage on the routed database, is the fix to try next.
+The two markers sit on the input pins of ``_071469_`` (OAI21x1) and ``_083167_`` (OR2x2), where the router drew a short M1 stub on the pin, with an end patch 7 nm wider than the pin, over the cell's own V0. The router's checker does not know the rule, so the flow did not see it. The markers are listed in signoff/pending. Routing with seed 3 from the same clock-tree database left the same two markers at the same places (sign-off's DRC alone, on that layout), so they follow from the placement of the two cells and their pin access, not from the seed. Moving or resizing the two cells and rerouting their nets, as a scripted stage on the routed database, is the fix to try next. The fourth run (runs/signoff_4.rst) took it.
 
 Not run
 -------
