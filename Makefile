@@ -142,6 +142,20 @@ route: $(PNR_DIR)/route.odb
 repair: $(PNR_DIR)/repair.odb
 gds: $(PNR_DIR)/final.gds
 
+# the route stage again from the clock-tree database with another router seed, in a folder of its own
+ROUTE_TRIAL_SEED ?= 1
+ROUTE_TRIAL_DIR = build/route_seed$(ROUTE_TRIAL_SEED)
+
+route-trial: $(PNR_DIR)/cts.odb
+	@rm -rf $(ROUTE_TRIAL_DIR) && mkdir -p $(ROUTE_TRIAL_DIR) && cp $< $(ROUTE_TRIAL_DIR)/cts.odb
+	@status=0; $(MAKE) --no-print-directory route-trial-run || status=1; \
+	echo "seed $(ROUTE_TRIAL_SEED): $$(grep -c '^violation type' $(ROUTE_TRIAL_DIR)/route_drc.rpt) router markers"; \
+	grep -A1 '^violation type' $(ROUTE_TRIAL_DIR)/route_drc.rpt | paste - - | sed -E 's/ *bbox.*//' | sort | uniq -c; \
+	exit $$status
+
+route-trial-run:
+	$(call run_layout,route,route,PNR_DIR=$(ROUTE_TRIAL_DIR) ROUTE_SEED=$(ROUTE_TRIAL_SEED),$(ROUTE_TRIAL_DIR))
+
 # simulation
 BENCH_PLUSARGS = $(TEST_DIR)/plusargs.txt
 
@@ -280,7 +294,7 @@ check-targets-fault: $(PNR_DIR)/place.def $(NETLIST)
 	@grep swapped $(TARGETS_FAULT_DIR)/swap.log
 	$(call targets_check,$(TARGETS_FAULT_DIR),$(TARGETS_FAULT_DIR)/slvt_heavy.def,)
 
-checks: check-scan check-reset-x check-targets
+checks: check-scan check-reset-x check-targets check-floorplan
 
 # each check, given its bad input, must reach its own verdict of failure; a crash before it does not count
 CHECK_FAULTS = check-scan-fault:check-scan check-reset-x-fault:check-reset-x check-targets-fault:check-targets check-floorplan-fault:check-floorplan
@@ -386,5 +400,5 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan place cts route repair gds views signoff early eco-early check-floorplan picture equiv test
+.PHONY: synth floorplan place cts route route-trial route-trial-run repair gds views signoff early eco-early check-floorplan picture equiv test
 .PHONY: tools-check ci ci-source ci-layout ci-eco-source ci-eco-layout clean FORCE

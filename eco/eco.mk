@@ -111,7 +111,7 @@ eco-check-targets: private DECISION_MARGIN_PS = $(ECO_DECISION_MARGIN_PS)
 eco-check-targets: $(ECO_PNR_DIR)/final.def $(ECO_NETLIST)
 	$(call targets_check,$(ECO_CHECKS_DIR)/targets,,$(ECO_PNR_DIR)/final.def)
 
-eco-checks: eco-check-scan eco-check-reset-x eco-check-targets
+eco-checks: eco-check-scan eco-check-reset-x eco-check-targets eco-check-floorplan eco-except-check
 
 # the except list of the ECO level's frozen comparison, written from the stage's change record
 ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME)_eco.toml

@@ -109,6 +109,6 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_LAYER = M4
 export TOP_POWER_LAYER = M9
 export ROUTE_ADJUSTMENT = 0.25
-# seed 0 left two markers beside the grid's via stacks in the shifter on the third layout, and seed 1
-# a short and an end-of-line fault on M2 once R6 was repaired with its margin; seeds 2 and 3 left none
+# seeds 0 and 1 left markers on M2 while detailed routing still started on M1; since it starts on M2,
+# seeds 0 to 3 route the released clock-tree database without a marker, and 2 is kept as released
 export ROUTE_SEED ?= 2

@@ -136,5 +136,13 @@ Each row is one run of the full-size design. Setup and hold are the worst slack 
      - 0
      - 0
      - 12,998
+   * - route_seeds, seeds 0, 1 and 3 from the released clock-tree database
+     - detailed route
+     - +14.8 (global-route parasitics, each seed)
+     - 0
+     - +7.8 (global-route parasitics, each seed)
+     - 0
+     - 0 router markers for each seed
+     - as released (32,701 um2 with the macros, each seed)
 
 runs/signoff.csv holds the figures of both levels from the release run (release_1), which later runs are held to.
