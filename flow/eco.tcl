@@ -674,13 +674,28 @@ foreach inst [concat $moved [dict values $new_cells]] {
     }
   }
 }
-set rerouted 0
+# the incremental sessions already took the wires off most changed nets, so this counts what is left
+set new_nets 0
+set bare_nets 0
+set destroyed_wires 0
+set net_record [open $::env(PNR_DIR)/eco_nets.txt w]
 dict for {name net} $touched {
+  if {![dict exists $frozen_nets $name]} {
+    incr new_nets
+    set kind new
+  } else {
+    set kind changed
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr destroyed_wires
+    puts $net_record "$kind $name destroyed"
+  } else {
+    incr bare_nets
+    puts $net_record "$kind $name bare"
   }
 }
+close $net_record
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "eco: timing after the repairs"
@@ -692,7 +707,10 @@ foreach name [lsort [dict keys $new_cells]] {
 }
 puts "eco: $added cells added, [llength $removed_cells] removed, [llength $moved] frozen cells changed,\
   [llength $used_spares] spares used, [dict size $new_registers] new registers,\
-  [dict size $touched] nets touched, $rerouted of them with wires destroyed"
+  [dict size $touched] nets touched ($new_nets new,\
+  [expr {[dict size $touched] - $new_nets}] frozen nets with changed pins or cells)"
+puts "eco: before routing, $destroyed_wires touched nets still had wires, destroyed here,\
+  and $bare_nets had none, being new or stripped by the incremental sessions"
 
 detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED)
