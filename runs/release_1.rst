@@ -103,4 +103,6 @@ Project checks
 Not run
 -------
 
-The floorplan check is not part of ``make signoff``; CI runs it on both levels. DRC ran on sign-off's sample of 112 of the die's 560 windows at each level. The macros' timing and power rest on their typical-only views and Liberty power, so macro paths, power and IR drop are estimates.
+The floorplan check is not part of ``make signoff``; CI runs it on both levels. DRC ran on sign-off's sample of 112 of the die's 560 windows at each level. The macros' timing rests on their typical-only views, so macro paths are estimates.
+
+The 213.6 mW of macro power in sign-off's power figure is the sum of two parts. The per-instance table of the power check gives 125.6 mW of Liberty power for the 32 macros at the workload (94.2 mW for the 24 of 256x64, about 3.9 mW each, and 31.4 mW for the 8 of 256x32), and sign-off adds the specification's IR figures on top (3 mW for each 256x64 and 2 mW for each 256x32, 88 mW in all). The standard cells draw 13.5 mW. The static IR drop of 1.27% and 1.39% is therefore read at 227 mW, while the specification's macro figures alone with the same cells give 101.5 mW. Since a static drop grows with the current, the block's figure counts the macros more heavily than the specification asks, and the 1.73% and 1.61% that it leaves to the top are a lower bound. Power and IR drop remain estimates, because the fakeram Liberty's power is not a real macro's.

@@ -78,7 +78,7 @@ The hold misses of the first run came from a macro tree clocked ahead of the reg
 Estimates
 ---------
 
-The macros have a typical-only timing view, which the constraints derate by 10%, so paths through them are estimates. Their power is the fakeram Liberty's, 213.6 mW for 32 macros, well above the 88 mW (3 mW for each 256x64 and 2 mW for each 256x32 macro) that the specification takes for IR analysis, so the drop above is read at a higher current than specified. Activity comes from a simulation without cell delays, so glitch power is left out. The block is fed over its 53 VDD and 51 VSS pin shapes on M9, as the top's grid will feed it. The drop of the top's own grid comes on top of this.
+The macros have a typical-only timing view, which the constraints derate by 10%, so paths through them are estimates. Their power of 213.6 mW is the fakeram Liberty's 125.6 mW plus the 88 mW (3 mW for each 256x64 and 2 mW for each 256x32 macro) that the specification takes for IR analysis and sign-off adds to each macro, so the drop above is read at a higher current than the specification's figures alone would give. This run's per-instance table was not kept; the split is that of signoff_4 and the release run, whose tables give the same macro power. Activity comes from a simulation without cell delays, so glitch power is left out. The block is fed over its 53 VDD and 51 VSS pin shapes on M9, as the top's grid will feed it. The drop of the top's own grid comes on top of this.
 
 Not run
 -------
