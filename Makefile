@@ -297,7 +297,8 @@ check-targets-fault: $(PNR_DIR)/place.def $(NETLIST)
 checks: check-scan check-reset-x check-targets check-floorplan
 
 # each check, given its bad input, must reach its own verdict of failure; a crash before it does not count
-CHECK_FAULTS = check-scan-fault:check-scan check-reset-x-fault:check-reset-x check-targets-fault:check-targets check-floorplan-fault:check-floorplan
+CHECK_FAULTS = check-scan-fault:check-scan check-reset-x-fault:check-reset-x check-targets-fault:check-targets check-floorplan-fault:check-floorplan \
+  eco-check-wires-fault:eco-check-wires
 
 check-faults:
 	@mkdir -p $(CHECKS_DIR)

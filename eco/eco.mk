@@ -111,7 +111,7 @@ eco-check-targets: private DECISION_MARGIN_PS = $(ECO_DECISION_MARGIN_PS)
 eco-check-targets: $(ECO_PNR_DIR)/final.def $(ECO_NETLIST)
 	$(call targets_check,$(ECO_CHECKS_DIR)/targets,,$(ECO_PNR_DIR)/final.def)
 
-eco-checks: eco-check-scan eco-check-reset-x eco-check-targets eco-check-floorplan eco-except-check
+eco-checks: eco-check-scan eco-check-reset-x eco-check-targets eco-check-floorplan eco-except-check eco-check-wires
 
 # the except list of the ECO level's frozen comparison, written from the stage's change record
 ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME)_eco.toml
@@ -127,9 +127,41 @@ eco-picture: $(ECO_PNR_DIR)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=$(ECO_PNR_DIR)/$(DESIGN_NAME).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
+# no end of a touched net's wire reaches nothing, so the stage left no old wire behind
+ECO_WIRES_DIR = $(ECO_CHECKS_DIR)/wires
+
+# $(1): ECO DEF, $(2): folder
+define wires_check
+@mkdir -p $(2)
+@TOUCHED_FROZEN_DEF=$(PNR_DIR)/final.def TOUCHED_ECO_DEF=$(1) TOUCHED_DIR=$(2) \
+  openroad -no_init -no_splash -exit scripts/eco_touched.tcl > $(2)/touched.log 2>&1 \
+  || { tail -5 $(2)/touched.log; echo "eco-check-wires: stopped before a verdict ($(2)/touched.log)"; exit 2; }
+@WIRE_DEF=$(1) WIRE_NETS=$(2)/touched.txt openroad -no_init -no_splash -exit scripts/wire_ends.tcl > $(2)/ends.log 2>&1; \
+grep -E "^(open|unread|pinless|unwired|split|wire ends)" $(2)/ends.log | head -20; \
+case "$$(tail -1 $(2)/ends.log)" in \
+  "wire ends: PASS") echo "eco-check-wires: PASS" ;; \
+  "wire ends: FAIL") echo "eco-check-wires: FAIL ($(2)/ends.log)"; exit 1 ;; \
+  *) echo "eco-check-wires: stopped without a verdict ($(2)/ends.log)"; exit 2 ;; \
+esac
+endef
+
+eco-check-wires: $(ECO_PNR_DIR)/final.def $(PNR_DIR)/final.def
+	$(call wires_check,$<,$(ECO_WIRES_DIR))
+
+# a copy of the ECO layout in which a new net loses a load pin and another gets a stub: must fail
+ECO_WIRES_FAULT_DIR = $(ECO_CHECKS_DIR)/wires_fault
+
+eco-check-wires-fault: $(ECO_PNR_DIR)/final.def $(PNR_DIR)/final.def
+	@mkdir -p $(ECO_WIRES_FAULT_DIR)
+	@CUT_DEF=$< CUT_COPY=$(ECO_WIRES_FAULT_DIR)/cut.def CUT_NET=eco__023228_ STUB_NET=eco__023229_ \
+	  openroad -no_init -no_splash -exit tests/cases/wire_cut.tcl > $(ECO_WIRES_FAULT_DIR)/cut.log 2>&1 \
+	  || { tail -5 $(ECO_WIRES_FAULT_DIR)/cut.log; exit 2; }
+	@grep -E "taken off|stub on" $(ECO_WIRES_FAULT_DIR)/cut.log
+	$(call wires_check,$(ECO_WIRES_FAULT_DIR)/cut.def,$(ECO_WIRES_FAULT_DIR))
+
 # the new flip-flops join the nearest chain of their clock, so chains may grow by up to their number
 eco-check-floorplan: private CHAIN_SPREAD = $(shell echo $$((1 + $$(grep -c '^register' $(ECO_PNR_DIR)/eco_changes.txt 2>/dev/null || echo 0))))
 eco-check-floorplan: $(ECO_PNR_DIR)/final.def
 	$(call floorplan_check,$<,$(ECO_CHECKS_DIR)/floorplan,)
 
-.PHONY: eco-picture eco-source eco-except eco-except-check eco-check-floorplan eco-synth eco-cones eco eco-equiv eco-check-scan eco-check-reset-x eco-check-targets eco-checks
+.PHONY: eco-check-wires eco-check-wires-fault eco-picture eco-source eco-except eco-except-check eco-check-floorplan eco-synth eco-cones eco eco-equiv eco-check-scan eco-check-reset-x eco-check-targets eco-checks

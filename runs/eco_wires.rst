@@ -17,7 +17,7 @@ The decoder's reader of patch offsets cannot be called from Tcl, so the script t
 Commands
 --------
 
-From the worktree, with ``build/pnr`` and ``build/eco/pnr`` holding the frozen and the ECO layout::
+``make eco-check-wires`` runs the first two steps below on the touched nets of the ECO layout, and ``make eco-check-wires-fault`` the bad input; ``make eco-checks`` includes the first and ``make check-faults`` the second. By hand, with ``build/pnr`` and ``build/eco/pnr`` holding the frozen and the ECO layout::
 
     P=/opt/orfs/flow/platforms/asap7
     export TECH_LEF=$P/lef/asap7_tech_1x_201209.lef MACRO_LEFS="$P/lef/fakeram_256x64.lef $P/lef/fakeram7_256x32.lef"
@@ -88,7 +88,7 @@ The bad input failed on exactly its two faults::
     open eco__023228_ M1 13.959 154.251 via
     open eco__023229_ M2 14.987 154.593 end
 
-A second copy in which one net lost all its pins, one lost its wire and one lost a via showed one net with no pins, one with no wire and one in two pieces, each with its open ends, and failed.
+A second copy, made by a script that was not kept, in which one net lost all its pins, one lost its wire and one lost a via, showed one net with no pins, one with no wire and one in two pieces, each with its open ends, and failed.
 
 The frozen baseline has no open end, so the method gives no false end from pin access on M1, end extensions, tapered wires or patches on this layout, and nothing had to be changed in it. A check of all signal nets takes 107 to 127 s after the DEF is read in 5 s (two runs of each layout, one core), and one of the touched sets 2 to 3 s.
 

@@ -144,5 +144,13 @@ Each row is one run of the full-size design. Setup and hold are the worst slack 
      - 0
      - 0 router markers for each seed
      - as released (32,701 um2 with the macros, each seed)
+   * - eco_wires, released ECO and frozen layouts
+     - wire ends of every signal net
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 open wire ends, 0 nets in pieces (1,730 touched nets, 76,701 in all)
+     - as released
 
 runs/signoff.csv holds the figures of both levels from the release run (release_1), which later runs are held to.
