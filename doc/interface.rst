@@ -163,7 +163,7 @@ The crossbar port must follow these rules:
 * it must grant at least 32 credits in total for the full beat rate,
 * after ``rst_n`` rises it pulses ``tx_credit`` no earlier than the eighth rising edge of ``clk``.
 
-The block returns an ingress credit only while all of these hold: ``rst_n`` is high and the block's reset has been released, CTRL.ENABLE is set, no table command or clear row has waited 32 cycles, and the output budget covers the reservations (doc/plan.rst, Credits). It sends a beat only while it holds a crossbar credit.
+The block returns an ingress credit in each cycle in which all of these hold, and in no other: ``rst_n`` is high and the block's reset has been released, CTRL.ENABLE is set, no table command or clear row has waited 32 cycles, and the output budget covers the reservations (specification, section "Egress buffer and credits"). It sends a beat only while it holds a crossbar credit.
 
 Latency
 -------

@@ -168,7 +168,7 @@ Egress buffer and credits
 
 R9 is the output register. Each cycle it takes the head of the egress buffer or, when the buffer is empty, output beat A, provided the block holds a crossbar credit. Every other beat made in the cycle goes into the buffer, so R9 can write two beats into it in one cycle while at most one leaves. The buffer is 16 beats of flip-flops with two writes and one read a cycle.
 
-The output budget is the crossbar credits held, C, plus the free buffer entries, F. Let N be the ingress credits returned minus the input beats that R9 has placed, that is, the received beats in the block, including one held in R1, plus the credits that the transaction layer has not used. N counts input beats, never output beats. One input beat makes at most two output beats, and a residue makes at most one more. One input beat adds at most one beat to the buffer beyond the one that leaves in its cycle. An ingress credit is returned in a cycle only while
+The output budget is the crossbar credits held, C, plus the free buffer entries, F. Let N be the ingress credits returned minus the input beats that R9 has placed, that is, the received beats in the block, including one held in R1, plus the credits that the transaction layer has not used. N counts input beats, never output beats. One input beat makes at most two output beats, and a residue makes at most one more. One input beat adds at most one beat to the buffer beyond the one that leaves in its cycle. An ingress credit is returned in each cycle in which all of these hold, and in no other:
 
 * F >= N + 1, so the buffer can hold one extra beat for every beat that may arrive, and
 * C + F >= 2(N + 1) + R, where R is 1 while the residue holds DWs and until a flushed residue has reached the buffer,
