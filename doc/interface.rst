@@ -403,14 +403,14 @@ Where requests meet
    * - Lookups during a clear
      - Each row reads its old entry until the clear has passed it, then zero.
    * - An APB access cut off by ``presetn``
-     - The APB side abandons it. The core side still carries it out, so a write may or may not take effect. The first access after the reset waits until the core side has finished.
+     - The APB side abandons it and never answers it. The core side carries it out as it was made, or not at all, so a write may or may not take effect. No access is carried out with an address, data or strobe that the bus carried after ``presetn`` fell. The first access after the reset waits until the core side has finished, and is then carried out normally.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain: the pipeline, the residue and the egress buffer are emptied, the credit counts are zero, and the registers and counters return to their reset values, so ENABLE must be set again. Both clocks must run during each reset, because the registers clear synchronously. ``tx_valid`` and ``rx_credit`` are low from the first ``clk`` edge after ``rst_n`` falls until traffic has passed after the release. The block releases its logic on the second or third rising edge of ``clk`` after ``rst_n`` rises. The transaction layer and the crossbar port take the same ``rst_n``: they set their credit counts to zero and drop a TLP that was cut off.
 
-``presetn`` resets only the APB side of the handshake. Registers and tables keep their contents.
+``presetn`` resets only the APB side of the handshake. Registers and tables keep their contents. From the first ``pclk`` edge after ``presetn`` falls, ``apb_pready`` and ``apb_pslverr`` are low until an access that starts after the reset completes.
 
 Each reset must last at least 40 ns, four ``pclk`` periods, which clears both synchronizer stages of the other domain and the APB handshake.
 
