@@ -152,5 +152,13 @@ Each row is one run of the full-size design. Setup and hold are the worst slack 
      - not read
      - 0 open wire ends, 0 nets in pieces (1,730 touched nets, 76,701 in all)
      - as released
+   * - drc_beyond_sample, released layouts of both levels
+     - sign-off drc with seeds 2 to 5, 20 and 21
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 0 beyond stock classes; 267 and 280 of 560 windows drawn
+     - as released
 
 runs/signoff.csv holds the figures of both levels from the release run (release_1), which later runs are held to.

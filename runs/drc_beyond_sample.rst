@@ -1,0 +1,58 @@
+DRC beyond the sample
+=====================
+
+Sign-off's DRC runs the kit's deck on 112 of the die's 560 windows (28 columns by 20 rows of about 9.95 um), and another seed draws others. The released layouts of both levels (release 1.0, identical in content to those that main rebuilds) were checked with further seeds, one run at a time with 4 or 3 cores, from 07:29 to 09:49, when the runs reached about two hours::
+
+    signoff run signoff/niter_pfx.toml --only drc --seed N -j 4 --out build/drc_seeds/niter_pfx_sN
+    signoff run signoff/niter_pfx_eco.toml --only drc --seed N -j 4 --out build/drc_seeds/niter_pfx_eco_sN
+
+Every run passed, with no marker beyond the classes that stock blocks break. Each took 10 to 23 minutes, depending on the other work on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seeds
+     - Markers beyond stock classes
+     - Stock markers per run
+     - Windows drawn at least once
+   * - ``niter_pfx``
+     - release run, 2, 3, 4, 5, 20
+     - 0
+     - 93,630 to 96,899
+     - 267 of 560
+   * - ``niter_pfx_eco``
+     - release run, 2, 3, 4, 5, 20, 21
+     - 0
+     - 92,301 to 97,658
+     - 280 of 560
+
+Each draw added fewer new windows than the one before (56, 41, 26, 17, 15 and 13 at the ECO level), because the draw favours some windows. Drawing every window was out of reach in the time, and 280 windows of the ECO layout and 293 of the frozen one were never drawn. They lie mostly over the macro rows at the top and bottom of the die, and they hold 4,868 of the ECO layout's 74,132 logic cells (6,419 of 73,694 in the frozen one). The map gives the times each window of the ECO layout was drawn, from the top row down (``.`` never)::
+
+    19 ...............11...1...1..1
+    18 .........1.1.............1..
+    17 .1.....1.........1.1.1......
+    16 ...........1.1.1........1...
+    15 .2.12...5.1.21225.12..11.1..
+    14 .......22.1.44234.65251.1...
+    13 311.2.112332362324232331..1.
+    12 122163231441142656653224112.
+    11 4356561116453447456454531...
+    10 1325272424234463345432543.1.
+     9 .244354234255354444542.41.1.
+     8 31..64414222553445453342..31
+     7 31.....1.3562613531533......
+     6 .1......7322.43.31323142..51
+     5 2.....12365132325544211..14.
+     4 ......212124223223.11.11..1.
+     3 .1.................1....1.2.
+     2 .1...1.......2............2.
+     1 .....1............1....2112.
+     0 .............3..............
+
+A run lists every marker, stock classes included, but not its windows. ``scripts/drc_coverage.py`` takes each run's windows as the 112 grid windows with the most markers, and counts them over the runs and the logic cells of the windows never drawn. On the two release runs, whose window layouts were kept, this gave exactly the windows read from the drawn layouts::
+
+    python3 scripts/drc_coverage.py --die 278.586 198.99 --def build/eco/pnr/final.def \
+      build/signoff/niter_pfx_eco/drc/violations.txt build/drc_seeds/niter_pfx_eco_s{2,3,4,5,20,21}.violations.txt
+
+Not checked: 280 and 293 windows were never drawn, so DRC beyond the stock classes is shown for about half of each die, where nine tenths of the logic cells stand. The windows over the macros hold the macros' pins, the grid and the wires above them, which the router's own rule check covered when the layouts were routed.
