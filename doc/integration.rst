@@ -102,7 +102,9 @@ Pins and layers
      - ``apb_*``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_*``, in the gap of the south macro row
      - M5 and M7
 
-Signals use M2 to M7, and M1 only inside the cells. M8 and M9 carry the block's power straps, and the VDD and VSS pins of the abstract are the M9 straps (53 and 51 shapes), which the top's grid joins from above. The static IR drop limit of 3% per rail is shared between the levels, because their drops add. With ideal supplies on its M9 pins the block drops 1.27% on VDD and 1.39% on VSS (release run), which leaves 1.73% and 1.61% of the 0.7 V supply to the top's grid and bumps. These figures are estimates: the block's current is read at 227 mW, of which 213.6 mW is the SRAM macros' Liberty power, above the 88 mW that the specification takes for them.
+Signals use M2 to M7, and M1 only inside the cells. M8 and M9 carry the block's power straps, and the VDD and VSS pins of the abstract are the M9 straps (53 and 51 shapes), which the top's grid joins from above. The static IR drop limit of 3% per rail is shared between the levels, because their drops add. With ideal supplies on its M9 pins the block drops 1.27% on VDD and 1.39% on VSS (release 1.0.1 run), which leaves 1.73% and 1.61% of the 0.7 V supply to the top's grid and bumps.
+
+The drop is read at 227 mW. The standard cells draw 13.5 mW at the workload. The 32 SRAM macros are counted at 213.6 mW, which is their fakeram Liberty power at the workload (125.6 mW, 94.2 mW for the 24 of 256x64 and 31.4 mW for the 8 of 256x32) plus the specification's IR figures of 3 mW for each 256x64 and 2 mW for each 256x32 (88 mW), which sign-off adds to each instance. The specification's figures alone, with the same cells, give 101.5 mW. A static drop grows with the current, so the block's figure counts the macros more heavily than the specification asks, and the 1.73% and 1.61% are the least that the top may take. A top that budgets the block at the specification's macro figures should still keep this share until a real macro's power is known, because the fakeram Liberty is not a real macro's view.
 
 Scan
 ----
