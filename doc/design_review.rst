@@ -239,3 +239,63 @@ ECO review
      - minor
      - No change to the design. The plan marks the figure as an estimate. The ECO adds no logic to the read cycle.
      - not checked: the macros have only a typical view
+
+Release review
+--------------
+
+Release 1.0 was built as a new user would build it, from a fresh clone with an empty ``build/`` and an empty HOME, with one ``make signoff``, and its documents and records were read against that run. Rows R-2 to R-4 come from extra mutant draws, whose survivors and tests the run record "Extra mutant draws" lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The README and the integration notes called the 213.6 mW of macro power the fakeram Liberty's, above the 88 mW of the specification. It is the Liberty's 125.6 mW plus the 88 mW that the limits add for IR analysis, so IR drop is read at 227 mW where the specification's macro figures alone give 101.5 mW.
+     - minor
+     - The README, the integration notes and the run records give the split from sign-off's per-instance power table and say that the share of the 3% left to the top is a lower bound.
+     - sign-off's power check of the release run (per-instance table)
+   * - R-2
+     - An extra mutant draw (seed 2) left three survivors in frozen logic: a select term of the offset shifter for a start moved a whole beat behind a 12-DW residue with insertions, the APB address register loaded outside its start, and the APB reset synchronizer's first stage stuck at 0. The interface did not say what ``presetn`` does to a waiting request.
+     - minor
+     - The interface states that a request cut off by ``presetn`` is carried out as made or not at all, never with values that the bus carried after ``presetn`` fell, and that the next access runs normally. Two bench cases were added. The early APB release only removes a wait state, which the interface allows, so that mutant stays a survivor with its reason.
+     - ``review`` (long residue), ``resets`` (``presetn`` cutting a waiting write); run record "Extra mutant draws"
+   * - R-3
+     - A further draw (seed 3) was caught only 22 of 30, below the bar: four-DW headers one DW short, some start and prefix-count layouts of the walk, the second output beat of a double write at every egress buffer entry, and the credit budget with the crossbar's credits withheld were never produced, nor were the starts-rule terms for a deferred start behind a full residue and a bound term behind an absent slot reached.
+     - minor
+     - Bench cases were added for the first four. The interface now states that an ingress credit is returned in every cycle in which its rules hold, as the frozen logic does. The two terms are shown unreachable by hand argument, which is not a proof, and stay survivors.
+     - ``cases``; run record "Extra mutant draws"
+   * - R-4
+     - In the same draw, a table command under a lookup in every cycle, a read command during a clear, a starvation count that is never cleared between commands, and an APB answer during ``presetn`` went unchecked. The interface did not say when ``apb_pready`` and ``apb_pslverr`` fall in ``presetn``.
+     - minor
+     - The interface states that both are low from the first ``pclk`` edge after ``presetn`` falls, and every run checks it. Bench cases were added for the table commands and for ingress credits between commands that each wait fewer than 32 cycles.
+     - ``registers``, ``resets`` and every run; run record "Extra mutant draws"
+   * - R-5
+     - The bench took 25.8 to 33.3 s of the 40 s that sign-off allows, and up to 36.7 s beside other work, so a loaded machine could fail it.
+     - minor
+     - Each call site of the APB tasks made its own wait trigger in the simulator, 490 in all, which it evaluated at every step. The bench now waits for a ticket in one task.
+     - sign-off's bench check at both levels (run record "Bench time")
+   * - R-6
+     - The ECO stage's summary said 0 of 1,730 touched nets had their wires destroyed, while the router had removed wires in the incremental sessions, and nobody had shown that no old wire of a changed or removed net was left.
+     - minor
+     - The summary gives new and changed nets and says that none still had wires when the stage went to destroy them. A wire-end check shows no open end on the touched nets or on any net of the ECO layout.
+     - ``make eco-check-wires`` in ``make eco-checks``, its bad input in ``make check-faults`` (run record "Wires of the ECO's changed nets")
+   * - R-7
+     - The route used seed 2 because seeds 0 and 1 had left markers on earlier layouts, so the route might rest on a chosen seed.
+     - minor
+     - No change. From the released clock-tree database, seeds 0, 1 and 3 route with no marker, like seed 2, since detailed routing starts on M2. ``make route-trial`` repeats a seed.
+     - run record "Router seeds on the released clock-tree database"
+   * - R-8
+     - Sign-off's DRC drew 112 of the 560 windows at each level, so most of the die was never checked.
+     - minor
+     - No change. Further draws with other seeds on both released layouts, for about two hours, found no marker beyond the stock classes and reached 267 and 280 of the 560 windows.
+     - run record "DRC beyond the sample"
+   * - R-9
+     - ``make signoff`` left out the floorplan check, which only CI ran, and the README named a release commit older than the Makefile it described.
+     - minor
+     - ``make checks`` and ``make eco-checks`` include the floorplan check, and the ECO level's also the except-list check and the wire-end check. The README names the commit of release 1.0.1 and its run.
+     - release 1.0.1 run

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the full-size design. Setup and hold are the worst slack at the slow and fast corner of the functional mode, read by sign-off where the stage is ``signoff`` and by the flow's last report otherwise. Area is the standard-cell area without fill and macros. The record of each run gives the cause and the fix that followed.
+Each row is one run of the full-size design, or of its sources only where the stage says so. Setup and hold are the worst slack at the slow and fast corner of the functional mode, read by sign-off where the stage is ``signoff`` and by the flow's last report otherwise. Area is the standard-cell area without fill and macros. The record of each run gives the cause and the fix that followed.
 
 .. list-table::
    :header-rows: 1
@@ -160,5 +160,21 @@ Each row is one run of the full-size design. Setup and hold are the worst slack 
      - not read
      - 0 beyond stock classes; 267 and 280 of 560 windows drawn
      - as released
+   * - bench_time, sources of both levels
+     - sign-off bench check
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - mutants_extra_draws, sources of both levels
+     - sign-off mutant check, seeds 2 and 3
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
 
 runs/signoff.csv holds the figures of both levels from the release run (release_1), which later runs are held to.
