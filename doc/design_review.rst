@@ -262,7 +262,7 @@ Release 1.0 was built as a new user would build it, from a fresh clone with an e
    * - R-2
      - An extra mutant draw (seed 2) left three survivors in frozen logic: a select term of the offset shifter for a start moved a whole beat behind a 12-DW residue with insertions, the APB address register loaded outside its start, and the APB reset synchronizer's first stage stuck at 0. The interface did not say what ``presetn`` does to a waiting request.
      - minor
-     - The interface states that a request cut off by ``presetn`` is carried out as made or not at all, never with values that the bus carried after ``presetn`` fell, and that the next access runs normally. Two bench cases were added. The early APB release only removes a wait state, which the interface allows, so that mutant stays a survivor with its reason.
+     - The interface states that a request cut off by ``presetn`` is carried out as made or not at all, never with values that the bus carried after ``presetn`` fell, and that the next access runs normally. Two bench cases were added. The early APB release lets an access whose setup phase began before the first ``pclk`` edge after ``presetn`` rises complete one ``pclk`` cycle sooner with the same result. The interface (Resets) releases the APB side within two ``pclk`` edges and fixes no wait states, so that mutant stays a survivor that no test can kill.
      - ``review`` (long residue), ``resets`` (``presetn`` cutting a waiting write); run record "Extra mutant draws"
    * - R-3
      - A further draw (seed 3) was caught only 22 of 30, below the bar: four-DW headers one DW short, some start and prefix-count layouts of the walk, the second output beat of a double write at every egress buffer entry, and the credit budget with the crossbar's credits withheld were never produced, nor were the starts-rule terms for a deferred start behind a full residue and a bound term behind an absent slot reached.

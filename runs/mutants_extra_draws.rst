@@ -146,7 +146,7 @@ Mutant 97 fails this check too, after ``registers_write_under_lookups`` has fail
 Survivors with a stated reason
 ------------------------------
 
-Seed 2, mutant 13. While ``presetn`` is low both synchronizer stages are set. Let p1, p2 and p3 be the ``pclk`` edges after ``presetn`` rises. In the design the first stage falls at p1 and the APB reset at p2, so the APB side's registers are held at p1 and p2 and act from p3. In the mutant the first stage is always 0 and the APB reset, still set at once, falls at p1, so the APB side acts from p2. A requester that starts its setup phase after p1 has its access phase sampled at p3 at the earliest, where both act alike. One that starts it before p1 has its access phase sampled at p2: the design starts the request at p3 and the mutant at p2, so the access completes one ``pclk`` cycle sooner with the same result. The request is held low at p2 either way, so the core side takes nothing early. The interface releases the APB side within two ``pclk`` edges and fixes no number of wait states, so no test can fail the mutant.
+Seed 2, mutant 13. While ``presetn`` is low both synchronizer stages are set. Let p1, p2 and p3 be the ``pclk`` edges after ``presetn`` rises. In the design the first stage falls at p1 and the APB reset at p2, so the APB side's registers are held at p1 and p2 and act from p3. In the mutant the first stage is always 0 and the APB reset, still set at once, falls at p1, so the APB side acts from p2. A requester that starts its setup phase after p1 has its access phase sampled at p3 at the earliest, where both act alike. One that starts it before p1 has its access phase sampled at p2: the design starts the request at p3 and the mutant at p2, so the access completes one ``pclk`` cycle sooner with the same result. The request is held low at p2 either way, so the core side takes nothing early. The interface (Resets) releases the APB side's reset within two ``pclk`` edges, and its APB ports fix no number of wait states, so no test can fail the mutant.
 
 Seed 3, mutant 18. The term belongs to entry 0 and holds only while ``closing_first[0]`` does, that is, when the beat in R7 begins with a deferred start and the residue holds ``SLOTS`` starts. The case for its being unreachable is an induction over beats. A deferred start in beat Q comes from the last start of the beat P before it, at DW 14 or 15, and that TLP runs on past DW 15, so no later start follows it in P. P then holds at most ``SLOTS`` - 1 other starts of its own, plus its own deferred start from the beat before, entry 0 at DW 0 or 1. The residue in front of P is under 16 DWs and leaves in P's output beat A. If entry 0 of P stays in beat A too, the residue after P holds at most ``SLOTS`` - 1 starts, so ``closing_first[0]`` is false for Q. The residue is empty after each reset, which starts the induction. The step that entry 0 stays in beat A unless ``closing_first[0]`` held for P is read from the RTL, not derived: the placement also lets a start's own excess set its position, and the argument does not bound that candidate for entry 0. The argument was written by hand, no tool has checked it, and sign-off's proof did not decide the mutant within its time. The plan (Offset, shifters and residue) reports a search of the placement rule over about 14,000 beats with a deferred start that found no such sequence, and calls it a search, not a proof. So neither the argument nor the search is a proof. They are the stated reason, and the mutant stays a survivor.
 
