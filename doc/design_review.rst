@@ -258,7 +258,7 @@ Release 1.0 was built as a new user would build it, from a fresh clone with an e
      - The README and the integration notes called the 213.6 mW of macro power the fakeram Liberty's, above the 88 mW of the specification. It is the Liberty's 125.6 mW plus the 88 mW that the limits add for IR analysis, so IR drop is read at 227 mW where the specification's macro figures alone give 101.5 mW.
      - minor
      - The README, the integration notes and the run records give the split from sign-off's per-instance power table and say that the share of the 3% left to the top is a lower bound.
-     - sign-off's power check of the release run (per-instance table)
+     - sign-off's power check of the release 1.0 run (per-instance table)
    * - R-2
      - An extra mutant draw (seed 2) left three survivors in frozen logic: a select term of the offset shifter for a start moved a whole beat behind a 12-DW residue with insertions, the APB address register loaded outside its start, and the APB reset synchronizer's first stage stuck at 0. The interface did not say what ``presetn`` does to a waiting request.
      - minor

@@ -71,7 +71,7 @@ Clocks and resets
 Clock insertion delay
 ---------------------
 
-The block's core clock tree reaches its registers 313 ps after the ``clk`` pin at SS, 229 ps at TT and 182 ps at FF (mean arrival at the registers, sign-off figures of the ECO database in the release run). ``pclk`` reaches its registers after 93, 66 and 52 ps. Port budgets count from the mean arrival at the port registers, which lie within 7.4 ps of it, so the top balances the transaction layer's and the crossbar port's registers to these figures. The timing models carry the same delays as clock tree path delays. The plan's clocking section says what sets the depth of the tree.
+The block's core clock tree reaches its registers 313 ps after the ``clk`` pin at SS, 229 ps at TT and 182 ps at FF (mean arrival at the registers, sign-off figures of the ECO database in the release 1.0.1 run). ``pclk`` reaches its registers after 93, 66 and 52 ps. Port budgets count from the mean arrival at the port registers, which lie within 7.4 ps of it, so the top balances the transaction layer's and the crossbar port's registers to these figures. The timing models carry the same delays as clock tree path delays. The plan's clocking section says what sets the depth of the tree.
 
 Credits
 -------
@@ -104,7 +104,7 @@ Pins and layers
 
 Signals use M2 to M7, and M1 only inside the cells. M8 and M9 carry the block's power straps, and the VDD and VSS pins of the abstract are the M9 straps (53 and 51 shapes), which the top's grid joins from above. The static IR drop limit of 3% per rail is shared between the levels, because their drops add. With ideal supplies on its M9 pins the block drops 1.27% on VDD and 1.39% on VSS (release 1.0.1 run), which leaves 1.73% and 1.61% of the 0.7 V supply to the top's grid and bumps.
 
-The drop is read at 227 mW. The standard cells draw 13.5 mW at the workload. The 32 SRAM macros are counted at 213.6 mW, which is their fakeram Liberty power at the workload (125.6 mW, 94.2 mW for the 24 of 256x64 and 31.4 mW for the 8 of 256x32) plus the specification's IR figures of 3 mW for each 256x64 and 2 mW for each 256x32 (88 mW), which sign-off adds to each instance. The specification's figures alone, with the same cells, give 101.5 mW. A static drop grows with the current, so the block's figure counts the macros more heavily than the specification asks, and the 1.73% and 1.61% are the least that the top may take. A top that budgets the block at the specification's macro figures should still keep this share until a real macro's power is known, because the fakeram Liberty is not a real macro's view.
+The drop is read at 227.2 mW. The standard cells draw 13.6 mW at the workload. The 32 SRAM macros are counted at 213.6 mW, which is their fakeram Liberty power at the workload (125.6 mW, 94.2 mW for the 24 of 256x64 and 31.4 mW for the 8 of 256x32) plus the specification's IR figures of 3 mW for each 256x64 and 2 mW for each 256x32 (88 mW), which sign-off adds to each instance. The specification's figures alone, with the same cells, give 101.6 mW. A static drop grows with the current, so the block's figure counts the macros more heavily than the specification asks, and the 1.73% and 1.61% are the least that the top may take. A top that budgets the block at the specification's macro figures should still keep this share until a real macro's power is known, because the fakeram Liberty is not a real macro's view.
 
 Scan
 ----

@@ -176,5 +176,21 @@ Each row is one run of the full-size design, or of its sources only where the st
      - not read
      - not run
      - not read
+   * - release_1_0_1, niter_pfx
+     - make signoff, SIGNOFF PASS
+     - +22.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,943
+   * - release_1_0_1, niter_pfx_eco
+     - make signoff, SIGNOFF PASS
+     - +20.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,998
 
 runs/signoff.csv holds the figures of both levels from the release run (release_1), which later runs are held to.
