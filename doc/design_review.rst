@@ -299,3 +299,8 @@ Release 1.0 was built as a new user would build it, from a fresh clone with an e
      - minor
      - ``make checks`` and ``make eco-checks`` include the floorplan check, and the ECO level's also the except-list check and the wire-end check. The README names the commit of release 1.0.1 and its run.
      - release 1.0.1 run
+   * - R-10
+     - The test for a ``presetn`` cut of a waiting write (R-2) aimed its cut from one count of 265 ``clk`` edges for the clear and the handshake, a figure of the design, not of the interface. Had the count fallen by one cycle or risen by two, the design would still pass and the mutant it was written for would survive.
+     - minor
+     - The test aims in nine rounds, from four ``clk`` cycles before that count to four after it. With the mutant, the run fails for any count from 261 to 269.
+     - ``resets``; run record "Extra mutant draws"

@@ -102,3 +102,20 @@ Sign-off's ``bench``, ``coverage`` and ``mutants`` checks passed at both levels 
      - 20 of 20
 
 The line and branch not covered are the counter saturation branch of the register block, as in the release run. ``make test`` passed its eight runs. The gate-level runs were not made, and no run was timed on an idle machine.
+
+Later measure
+-------------
+
+The ``resets`` run later gained eight rounds of its ``presetn`` cut of a waiting write (run record "Extra mutant draws"). Sign-off's bench check (``--only design,bench``, 4 jobs, nothing else on the machine) timed the frozen bench on a clean checkout before that change and on the changed bench, and the changed bench at the ECO level, on a host that ran every run about twice as long as the one above. The ``resets`` run took 2.11 s before and 2.21 s after, within the spread of the other runs; ``rtl_simulation_s`` was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and bench
+     - ``rtl_simulation_s``
+   * - frozen, before the rounds
+     - 10.80
+   * - frozen, with the rounds
+     - 11.27
+   * - ECO, with the rounds
+     - 10.55

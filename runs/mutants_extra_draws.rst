@@ -157,7 +157,9 @@ The rule for mutant 107
 
 The interface states that a request cut off by ``presetn`` is carried out as it was made or not at all, and that no access is carried out with values that the bus carried after ``presetn`` fell. The mutant reloads the APB side's address and data registers at every ``pclk`` edge without a start. That is seen only when the core takes a request after ``presetn`` has fallen, within the two ``clk`` edges that the reset takes to reach the core, and after a ``pclk`` edge has passed. The core takes a request then only when an earlier request, itself cut off, finishes at that moment.
 
-``apb_reset_cuts_waiting_write`` builds that case. A read command waits behind a clear and is cut off by ``presetn``. After the reset a write of EGRESS_POLICY 1 waits behind it and is cut off by a second ``presetn``, 0.3 ns before a ``pclk`` edge, while the requester drives a write of EGRESS_POLICY 2 on the bus. The bench places the edge in the last two ``clk`` cycles before the core takes the waiting write, from the handshake's fixed cycle count (265 ``clk`` edges after the first one behind the clear's request, a figure of the design, not of the interface) and up to 15 lookups during the clear. The test then requires EGRESS_POLICY 2 to keep its value, EGRESS_POLICY 1 to hold its old or its new value, and TABLE_DATA to hold the cleared entry read by the first command. With the mutant EGRESS_POLICY 2 read 0x721, the value on the bus. If the clear or the handshake changed by one cycle, the test would still pass on the design but might no longer reach the mutant.
+``apb_reset_cuts_waiting_write`` builds that case. A read command waits behind a clear and is cut off by ``presetn``. After the reset a write of EGRESS_POLICY 1 waits behind it and is cut off by a second ``presetn``, 0.3 ns before a ``pclk`` edge, while the requester drives a write of EGRESS_POLICY 2 on the bus. The bench places the edge in the last two ``clk`` cycles before the core takes the waiting write, from the handshake's cycle count (265 ``clk`` edges after the first one behind the clear's request, a figure of the design, not of the interface) and up to 15 lookups during the clear. The test then requires EGRESS_POLICY 2 to keep its value, EGRESS_POLICY 1 to hold its old or its new value, and TABLE_DATA to hold the cleared entry read by the first command. With the mutant EGRESS_POLICY 2 read 0x721, the value on the bus.
+
+Aimed once at the count of 265, the test reached the mutant only if the design's count was 265 or 266: with the bench's constant set to each of 263 to 267 in turn and the mutant in the RTL, the run failed at 264 and 265 and passed at the others. A clear or handshake changed by two cycles would have left the design passing and the mutant unseen. The task now runs nine rounds, aimed from four ``clk`` cycles before the count to four after it. Repeated the same way with the constant set to each of 259 to 271, the ``resets`` run with the mutant failed from 261 to 269 and passed at 259, 260, 270 and 271, so the test reaches the mutant for any count within four cycles of the design's. On the design every round passes, at both levels. These runs were made by hand with the simulator on the frozen RTL, the mutation written into a scratch copy of ``pfx_apb.sv`` and the constant into a scratch copy of the bench; the rounds add about 5.5 us of simulated time to ``resets``.
 
 Bench and coverage
 ------------------
@@ -186,4 +188,4 @@ The default draws ran with sign-off's design, bench and coverage checks on the s
 What was not checked
 --------------------
 
-Mutants 13, 18 and 30 (31 in the ECO draw) remain survivors. The task named for each caught mutant is the one that gave its run's first error. Later tasks of the same run may fail it too, and were not traced. The ECO's ``permissions`` run gained no task. The kill of mutant 107 rests on the cycle count above, as the test's comment says. The new tasks ran on the RTL of both levels only: the gate-level simulation of the netlists was not run with them.
+Mutants 13, 18 and 30 (31 in the ECO draw) remain survivors. The task named for each caught mutant is the one that gave its run's first error. Later tasks of the same run may fail it too, and were not traced. The ECO's ``permissions`` run gained no task. The kill of mutant 107 needs the design's count to lie within four cycles of the bench's constant, as the test's comment says. The new tasks ran on the RTL of both levels only: the gate-level simulation of the netlists was not run with them.
