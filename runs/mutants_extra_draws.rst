@@ -159,7 +159,7 @@ The interface states that a request cut off by ``presetn`` is carried out as it 
 
 ``apb_reset_cuts_waiting_write`` builds that case. A read command waits behind a clear and is cut off by ``presetn``. After the reset a write of EGRESS_POLICY 1 waits behind it and is cut off by a second ``presetn``, 0.3 ns before a ``pclk`` edge, while the requester drives a write of EGRESS_POLICY 2 on the bus. The bench places the edge in the last two ``clk`` cycles before the core takes the waiting write, from the handshake's cycle count (265 ``clk`` edges after the first one behind the clear's request, a figure of the design, not of the interface) and up to 15 lookups during the clear. The test then requires EGRESS_POLICY 2 to keep its value, EGRESS_POLICY 1 to hold its old or its new value, and TABLE_DATA to hold the cleared entry read by the first command. With the mutant EGRESS_POLICY 2 read 0x721, the value on the bus.
 
-Aimed once at the count of 265, the test reached the mutant only if the design's count was 265 or 266: with the bench's constant set to each of 263 to 267 in turn and the mutant in the RTL, the run failed at 264 and 265 and passed at the others. A clear or handshake changed by two cycles would have left the design passing and the mutant unseen. The task now runs nine rounds, aimed from four ``clk`` cycles before the count to four after it. Repeated the same way with the constant set to each of 259 to 271, the ``resets`` run with the mutant failed from 261 to 269 and passed at 259, 260, 270 and 271, so the test reaches the mutant for any count within four cycles of the design's. On the design every round passes, at both levels. These runs were made by hand with the simulator on the frozen RTL, the mutation written into a scratch copy of ``pfx_apb.sv`` and the constant into a scratch copy of the bench; the rounds add about 5.5 us of simulated time to ``resets``.
+Aimed once at the count of 265, the test reached the mutant only if the design's count was 265 or 266. The ``resets`` run was made with the mutant in the RTL (the ``start`` condition of the address and data registers inverted, as sign-off draws it) and the bench's constant set to each of 259 to 271 in turn. Aimed once, it failed at 264 and 265 and passed at the others, so a clear or handshake one cycle shorter or two longer would have left the design passing and the mutant unseen. The task now runs nine rounds, aimed from four ``clk`` cycles before the count to four after it. With the nine rounds the run failed from 261 to 269 and passed at 259, 260, 270 and 271, so the test reaches the mutant for any count within four cycles of the design's. On the design every round passes, at both levels. These runs were made by hand with the simulator on the frozen RTL, with the mutation in a scratch copy of ``pfx_apb.sv`` and the constant, and for the single aim the number of rounds, in scratch copies of the bench; the rounds add about 5.5 us of simulated time to ``resets``.
 
 Bench and coverage
 ------------------
