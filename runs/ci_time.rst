@@ -33,3 +33,11 @@ The sdc, constrained and exceptions checks share one audit of every path in both
      - ``b3fb523``
      - 24 min 26 s
      - pass: frozen source checks (mutants 4 minutes), ECO source checks, both flows, early runs, floorplan, target and equivalence checks, the frozen comparison and both layout runs
+   * - clean checkout, both levels, alone on the machine, empty HOME (``.ci/run``), on a host that ran the bench about twice as long
+     - ``12fc874``
+     - 32 min 33 s
+     - pass: the same parts as above (mutants 5 minutes)
+   * - the same, release 1.0.1
+     - ``2859eb1``
+     - 28 min 35 s
+     - pass: the same parts (mutants 6 minutes); routed DEFs of both levels as in the release 1.0.1 run

@@ -46,6 +46,8 @@ The first runs of the three extra draws used the same commands with four threads
      - 30 of 30
      - 20 of 20
 
+After the test of a ``presetn`` cut of a waiting write gained its nine rounds (below), the three extra draws ran once more on that bench (commit ``79f63eb``), three at a time with five threads each, into their own folders (``mut_s2``, ``mut_s3``, ``eco_mut_s3``). Each gave the rerun column above: 29 of 30 and 20 of 20 for seed 2 with survivor 13, and 28 of 30 and 20 of 20 for seed 3 at both levels with survivors 18 and 30 (31 in the ECO draw). Mutant 107 of seed 2 failed in ``resets`` again.
+
 Survivors and their answers
 ---------------------------
 
@@ -188,4 +190,4 @@ The default draws ran with sign-off's design, bench and coverage checks on the s
 What was not checked
 --------------------
 
-Mutants 13, 18 and 30 (31 in the ECO draw) remain survivors. The task named for each caught mutant is the one that gave its run's first error. Later tasks of the same run may fail it too, and were not traced. The ECO's ``permissions`` run gained no task. The kill of mutant 107 needs the design's count to lie within four cycles of the bench's constant, as the test's comment says. The new tasks ran on the RTL of both levels only: the gate-level simulation of the netlists was not run with them.
+Mutants 13, 18 and 30 (31 in the ECO draw) remain survivors. The task named for each caught mutant is the one that gave its run's first error. Later tasks of the same run may fail it too, and were not traced. The ECO's ``permissions`` run gained no task. The kill of mutant 107 needs the design's count to lie within four cycles of the bench's constant, as the test's comment says. The new tasks were first run on the RTL only; sign-off's gatesim check in the release 1.0.1 run then ran every bench run, these tasks included, on the synthesized and the routed netlist of both levels (run record "Release 1.0.1").

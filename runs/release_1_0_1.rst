@@ -1,14 +1,14 @@
 Release 1.0.1
 =============
 
-``make signoff`` ran once from a fresh clone of commit ``2f92a2d`` with an empty ``build/`` link and an empty HOME, on 8 threads for the flow and 4 for the ECO stage, without ``--record``, so that sign-off's record check held both levels to the figures that release 1.0 wrote in runs/signoff.csv. It rebuilt the frozen design from synthesis to GDS, signed it off and ran the project's checks and their bad inputs, then built the ECO on the frozen routed database, signed it off, ran its checks and wrote the hand-off views. Both levels passed::
+``make signoff`` ran once from a fresh clone of commit ``2859eb1`` with an empty ``build/`` link and an empty HOME, on 8 threads for the flow and 4 for the ECO stage, without ``--record``, so that sign-off's record check held both levels to the figures that release 1.0 wrote in runs/signoff.csv. It rebuilt the frozen design from synthesis to GDS, signed it off and ran the project's checks and their bad inputs, then built the ECO on the frozen routed database, signed it off, ran its checks and wrote the hand-off views. Both levels passed::
 
     SIGNOFF PASS niter_pfx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS niter_pfx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The whole command took 89 minutes: about 7 for synthesis and the frozen layout, 33 for the frozen sign-off, 9 for the project's checks, their bad inputs and the ECO stage, 36 for the ECO's sign-off and 5 for its checks and the views.
+The whole command took 92 minutes: about 5 for synthesis and the frozen layout, 34 for the frozen sign-off, 6 for the project's checks, their bad inputs and the ECO stage, 40 for the ECO's sign-off and 7 for its checks and the views.
 
-Release 1.0.1 changes no RTL, no limit and no layout script's output: both routed DEF files are byte-identical to those of release 1.0, and so every layout figure is the same. Sign-off's record check passed at both levels against release 1.0's figures. The bench gained directed cases for mutant survivors of extra draws (run record "Extra mutant draws") and runs in 7.0 s at the frozen level and 9.3 s at the ECO level, against 25.8 s and 28.0 s in release 1.0 (run record "Bench time"). ``make signoff`` now also runs the floorplan check at both levels, and at the ECO level the except-list check and the check for wire ends of the touched nets that reach nothing, and ``make check-faults`` shows the last failing on its bad input.
+Release 1.0.1 changes no RTL, no limit and no layout script's output. Both routed DEF files are byte-identical to those that CI built from a clean checkout of ``12fc874`` (MD5 ``6d8b8510f1cd2ca65e033646416fda7c`` frozen, ``b620ec08ea8b29e925d6d2da94a0ef0d`` ECO). No layout input changed after ``2f92a2d``, whose run of ``make signoff`` found the DEFs byte-identical to release 1.0's, and sign-off's record check passed at both levels against release 1.0's figures, so every layout figure is the same. The bench gained directed cases for mutant survivors of extra draws, and the test of a ``presetn`` cut of a waiting write now aims in nine rounds (run record "Extra mutant draws"). All runs of the bench took 8.7 s at the frozen level and 8.3 s at the ECO level, against 25.8 s and 28.0 s in release 1.0 (run record "Bench time"). ``make signoff`` now also runs the floorplan check at both levels, and at the ECO level the except-list check and the check for wire ends of the touched nets that reach nothing, and ``make check-faults`` shows the last failing on its bad input.
 
 .. list-table::
    :header-rows: 1
@@ -50,10 +50,12 @@ Release 1.0.1 changes no RTL, no limit and no layout script's output: both route
      - 30 of 30 / 20 of 20
      - 30 of 30 / 20 of 20
    * - bench: line rate, beat rate, latency; time of all runs
-     - 179%, 100%, 11; 7.0 s
-     - 179%, 100%, 11; 9.3 s
+     - 179%, 100%, 11; 8.7 s
+     - 179%, 100%, 11; 8.3 s
 
 The power figure holds 13.5 mW of standard cells and 213.6 mW of macros. Sign-off's per-instance table gives the macros 125.6 mW of fakeram Liberty power at the workload (94.2 mW for the 24 of 256x64, 31.4 mW for the 8 of 256x32), and sign-off adds the specification's IR figures of 3 and 2 mW a macro (88 mW). The IR drop is therefore read at 227 mW, where the specification's macro figures alone give 101.5 mW.
+
+Sign-off's gatesim check ran every bench run, the new cases and the nine rounds included, on the synthesized and on the routed netlist of each level, from three random starts and from all ones.
 
 Project checks
 --------------

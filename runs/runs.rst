@@ -192,5 +192,21 @@ Each row is one run of the full-size design, or of its sources only where the st
      - 0
      - 0
      - 12,998
+   * - ci_time, ``.ci/run`` on a clean checkout of ``2859eb1``, niter_pfx
+     - make ci: flow to GDS and sign-off's layout checks, no DRC
+     - +22.6
+     - 0
+     - +7.0
+     - 0
+     - not run
+     - 12,943
+   * - ci_time, the same run, niter_pfx_eco
+     - make ci: ECO stage and sign-off's layout checks, no DRC
+     - +20.9
+     - 0
+     - +7.0
+     - 0
+     - not run
+     - 12,998
 
 runs/signoff.csv holds the figures of both levels from the release run (release_1), which later runs are held to.
