@@ -150,7 +150,7 @@ Survivors with a stated reason
 
 Seed 2, mutant 13. While ``presetn`` is low both synchronizer stages are set. Let p1, p2 and p3 be the ``pclk`` edges after ``presetn`` rises. In the design the first stage falls at p1 and the APB reset at p2, so the APB side's registers are held at p1 and p2 and act from p3. In the mutant the first stage is always 0 and the APB reset, still set at once, falls at p1, so the APB side acts from p2. A requester that starts its setup phase after p1 has its access phase sampled at p3 at the earliest, where both act alike. One that starts it before p1 has its access phase sampled at p2: the design starts the request at p3 and the mutant at p2, so the access completes one ``pclk`` cycle sooner with the same result. The request is held low at p2 either way, so the core side takes nothing early. The interface (Resets) releases the APB side's reset within two ``pclk`` edges, and its APB ports fix no number of wait states, so no test can fail the mutant.
 
-Seed 3, mutant 18. The term belongs to entry 0 and holds only while ``closing_first[0]`` does, that is, when the beat in R7 begins with a deferred start and the residue holds ``SLOTS`` starts. The case for its being unreachable is an induction over beats. A deferred start in beat Q comes from the last start of the beat P before it, at DW 14 or 15, and that TLP runs on past DW 15, so no later start follows it in P. P then holds at most ``SLOTS`` - 1 other starts of its own, plus its own deferred start from the beat before, entry 0 at DW 0 or 1. The residue in front of P is under 16 DWs and leaves in P's output beat A. If entry 0 of P stays in beat A too, the residue after P holds at most ``SLOTS`` - 1 starts, so ``closing_first[0]`` is false for Q. The residue is empty after each reset, which starts the induction. The step that entry 0 stays in beat A unless ``closing_first[0]`` held for P is read from the RTL, not derived: the placement also lets a start's own excess set its position, and the argument does not bound that candidate for entry 0. The argument was written by hand, no tool has checked it, and sign-off's proof did not decide the mutant within its time. The plan (Offset, shifters and residue) reports a search of the placement rule over about 14,000 beats with a deferred start that found no such sequence, and calls it a search, not a proof. So neither the argument nor the search is a proof. They are the stated reason, and the mutant stays a survivor.
+Seed 3, mutant 18. The term belongs to entry 0 and holds only while ``closing_first[0]`` does, that is, when the beat in R7 begins with a deferred start and the residue holds ``SLOTS`` starts. The case for its being unreachable is an induction over beats. A deferred start in beat Q comes from the last start of the beat P before it, at DW 14 or 15, and that TLP runs on past DW 15, so no later start follows it in P. P then holds at most ``SLOTS`` - 1 other starts of its own, plus its own deferred start from the beat before, entry 0 at DW 0 or 1. The residue in front of P is under 16 DWs and leaves in P's output beat A. If entry 0 of P stays in beat A too, the residue after P holds at most ``SLOTS`` - 1 starts, so ``closing_first[0]`` is false for Q. The residue is empty after each reset, which starts the induction. The step that entry 0 stays in beat A unless ``closing_first[0]`` held for P is read from the RTL, not derived: the placement also lets a start's own excess set its position, and the argument does not bound that candidate for entry 0. The argument is informal, no tool has checked it, and sign-off's proof did not decide the mutant within its time. The plan (Offset, shifters and residue) reports a search of the placement rule over about 14,000 beats with a deferred start that found no such sequence, and calls it a search, not a proof. So neither the argument nor the search is a proof. They are the stated reason, and the mutant stays a survivor.
 
 Seed 3, mutant 30. A start is deferred only from DW 14 or 15, so it is the last start of its beat, and entry 2 (slot 1) is absent only when entries 3 and 4 are absent too. The term that the mutant forces feeds only the bounds of entries 2 to 4, and every use of a bound is gated by the entry's own presence. No input reaches a difference, but this rests on invariants that span R1 to R7, and sign-off's proof did not finish within its time.
 
@@ -161,7 +161,7 @@ The interface states that a request cut off by ``presetn`` is carried out as it 
 
 ``apb_reset_cuts_waiting_write`` builds that case. A read command waits behind a clear and is cut off by ``presetn``. After the reset a write of EGRESS_POLICY 1 waits behind it and is cut off by a second ``presetn``, 0.3 ns before a ``pclk`` edge, while the requester drives a write of EGRESS_POLICY 2 on the bus. The bench places the edge in the last two ``clk`` cycles before the core takes the waiting write, from the handshake's cycle count (265 ``clk`` edges after the first one behind the clear's request, a figure of the design, not of the interface) and up to 15 lookups during the clear. The test then requires EGRESS_POLICY 2 to keep its value, EGRESS_POLICY 1 to hold its old or its new value, and TABLE_DATA to hold the cleared entry read by the first command. With the mutant EGRESS_POLICY 2 read 0x721, the value on the bus.
 
-Aimed once at the count of 265, the test reached the mutant only if the design's count was 265 or 266. The ``resets`` run was made with the mutant in the RTL (the ``start`` condition of the address and data registers inverted, as sign-off draws it) and the bench's constant set to each of 259 to 271 in turn. Aimed once, it failed at 264 and 265 and passed at the others, so a clear or handshake one cycle shorter or two longer would have left the design passing and the mutant unseen. The task now runs nine rounds, aimed from four ``clk`` cycles before the count to four after it. With the nine rounds the run failed from 261 to 269 and passed at 259, 260, 270 and 271, so the test reaches the mutant for any count within four cycles of the design's. On the design every round passes, at both levels. These runs were made by hand with the simulator on the frozen RTL, with the mutation in a scratch copy of ``pfx_apb.sv`` and the constant, and for the single aim the number of rounds, in scratch copies of the bench; the rounds add about 5.5 us of simulated time to ``resets``.
+Aimed once at the count of 265, the test reached the mutant only if the design's count was 265 or 266. The ``resets`` run was made with the mutant in the RTL (the ``start`` condition of the address and data registers inverted, as sign-off draws it) and the bench's constant set to each of 259 to 271 in turn. Aimed once, it failed at 264 and 265 and passed at the others, so a clear or handshake one cycle shorter or two longer would have left the design passing and the mutant unseen. The task now runs nine rounds, aimed from four ``clk`` cycles before the count to four after it. With the nine rounds the run failed from 261 to 269 and passed at 259, 260, 270 and 271, so the test reaches the mutant for any count within four cycles of the design's. On the design every round passes, at both levels. These runs called the simulator directly, outside sign-off, on the frozen RTL, with the mutation in a scratch copy of ``pfx_apb.sv`` and the constant, and for the single aim the number of rounds, in scratch copies of the bench; the rounds add about 5.5 us of simulated time to ``resets``.
 
 Bench and coverage
 ------------------
