@@ -3,18 +3,24 @@ SHELL = /bin/bash
 .DEFAULT_GOAL = gds
 
 include flow/config.mk
+# a further level's own settings, after the frozen level's, which they override
+LEVEL_CONFIG ?=
+ifneq ($(LEVEL_CONFIG),)
+include $(LEVEL_CONFIG)
+endif
 include tools/tools.mk
 
 # design
-design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print($(1))")
 RTL_FILES := $(call design_field,' '.join(d['files']))
 RESETS := $(call design_field,' '.join([d['reset']['port']] + [r['port'] for r in d['more_resets']]))
 CORE_PERIOD_NS := $(call design_field,d['clocks'][0]['period_ns'])
 BENCH_TOP := $(call design_field,d['bench']['top'])
 BENCH_FILES := $(call design_field,' '.join(d['bench']['files']))
 BENCH_TIMESCALE := $(call design_field,d['bench']['timescale'])
-FUNC_SDC = flow/niter_pfx_func.sdc
-SHIFT_SDC = flow/niter_pfx_shift.sdc
+FUNC_SDC = $(PNR_SDC)
+SHIFT_SDC = $(PNR_SHIFT_SDC)
 SIGNOFF_HOME ?= /opt/signoff
 PYTHON_EXE ?= python3
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
@@ -32,7 +38,7 @@ $(shell mkdir -p $(STAMPS))
 # a stamp is rewritten only when the hash of its inputs and settings changes, so a stage reruns on content, not on dates
 # a stage's stamp holds the values of the settings it reads, wherever they were set, so that
 # a check run with its own folder leaves the stamps of synthesis and layout alone
-CONFIG_VARIABLES := $(shell sed -n -E 's/^(export +)?([A-Z_0-9]+) *[:?]?=.*/\2/p' flow/config.mk)
+CONFIG_VARIABLES := $(shell sed -n -E 's/^(export +)?([A-Z_0-9]+) *[:?]?=.*/\2/p' flow/config.mk $(LEVEL_CONFIG))
 LAYOUT_VARIABLES = $(filter-out PNR_DIR PICTURE_RESOLUTION,$(CONFIG_VARIABLES))
 LAYOUT_VALUES = $(strip $(foreach name,$(LAYOUT_VARIABLES),$(name)=$($(name))))
 
@@ -59,7 +65,7 @@ synth: $(NETLIST)
 STAGES = floorplan place cts route repair finish
 STAGE_SCRIPTS = $(foreach stage,$(STAGES) views eco,flow/$(stage).tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
-LAYOUT_INPUTS = $(FLOW_HELPERS) $(wildcard $(PNR_HOOKS)/*.tcl) flow/config.mk $(FUNC_SDC) $(SHIFT_SDC)
+LAYOUT_INPUTS = $(FLOW_HELPERS) $(wildcard $(PNR_HOOKS)/*.tcl) flow/config.mk $(LEVEL_CONFIG) $(FUNC_SDC) $(SHIFT_SDC)
 LAYOUT_SETTINGS = $(LAYOUT_TOOL) $(LAYOUT_VALUES)
 
 # layout stamps live in the layout folder, so that a trial folder set by PNR_DIR in the environment
@@ -298,7 +304,7 @@ checks: check-scan check-reset-x check-targets check-floorplan
 
 # each check, given its bad input, must reach its own verdict of failure; a crash before it does not count
 CHECK_FAULTS = check-scan-fault:check-scan check-reset-x-fault:check-reset-x check-targets-fault:check-targets check-floorplan-fault:check-floorplan \
-  eco-check-wires-fault:eco-check-wires
+  eco-check-wires-fault:eco-check-wires check-released-fault:check-released
 
 check-faults:
 	@mkdir -p $(CHECKS_DIR)
@@ -311,11 +317,41 @@ check-faults:
 	done; \
 	exit $$status
 
-.PHONY: check-floorplan-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks check-faults
+.PHONY: check-released check-released-fault check-floorplan-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks check-faults
 
 # the ECO level
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
 include eco/eco.mk
+
+# the 1.5 GHz speed grade
+include grade/grade.mk
+
+# the released levels rebuild byte for byte: their routed DEF files against those of release 1.0.1
+RELEASED_SUMS = signoff/release_1_0_1.md5
+
+# $(1): frozen DEF, $(2): ECO DEF
+define released_check
+@status=0; \
+for pair in $(DESIGN_NAME):$(1) $(DESIGN_NAME)_eco:$(2); do \
+  level=$${pair%%:*}; def=$${pair#*:}; \
+  want=$$(awk -v level=$$level '$$2 == level {print $$1}' $(RELEASED_SUMS)); \
+  got=$$(md5sum < $$def | cut -d' ' -f1); \
+  if [ -n "$$want" ] && [ "$$got" = "$$want" ]; then echo "$$level: $$def $$got, as released"; \
+  else echo "$$level: $$def $$got, released $${want:-unknown}"; status=1; fi; \
+done; \
+if [ $$status -eq 0 ]; then echo "check-released: PASS"; else echo "check-released: FAIL"; exit 1; fi
+endef
+
+check-released: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def
+	$(call released_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def)
+
+# a copy of the frozen DEF with one cell moved a site to the east: must fail
+RELEASED_FAULT_DIR = $(CHECKS_DIR)/released_fault
+
+check-released-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def
+	@mkdir -p $(RELEASED_FAULT_DIR)
+	@python3 tests/cases/move_cell.py $(PNR_DIR)/final.def $(RELEASED_FAULT_DIR)/moved.def 54
+	$(call released_check,$(RELEASED_FAULT_DIR)/moved.def,$(ECO_PNR_DIR)/final.def)
 
 # hand-off views, one session a corner
 # their stamp, logs and run-time files stay beside them, so that the layout folder is only read
@@ -338,7 +374,8 @@ views: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
 # sign-off
 # each level in turn, the frozen one first: the whole sign-off and the project's checks, then the
-# hand-off views of the ECO database; fails at the end if any part failed.
+# hand-off views of the ECO database, the comparison of both with release 1.0.1, and the speed
+# grade's sign-off, checks and views; fails at the end if any part failed.
 # SIGNOFF_FLAGS passes flags to both runs, such as --record, which writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -351,6 +388,8 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(NETLIST)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) check-released || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 early: $(PNR_DIR)/place.def
@@ -380,7 +419,7 @@ CI_ECO_LAYOUT_CHECKS = frozen,placement,macros,grid,routing,slack
 CI_JOBS = 4
 
 ci: tools-check
-	$(MAKE) --output-sync=target -j $(CI_JOBS) ci-source ci-layout ci-eco-source ci-eco-layout
+	$(MAKE) --output-sync=target -j $(CI_JOBS) ci-source ci-layout ci-eco-source ci-eco-layout ci-grade-source ci-grade-layout
 
 ci-source:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) --out $(SIGNOFF_DIR)/ci_source

@@ -15,6 +15,9 @@ source flow/scan_stitch.tcl
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -incremental
 source flow/spare_cells.tcl
+if {[info exists ::env(SPARE_GROUP)]} {
+  source flow/spare_grid.tcl
+}
 
 # port buffers, the scan enable tree, slews and setup with ideal clocks
 estimate_parasitics -placement

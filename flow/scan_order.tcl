@@ -23,6 +23,9 @@ proc sinks_below {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[string match SDFH* $master]} {
       lappend flops $inst
     } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master] && [driven_net $inst] ne "NULL"} {
@@ -143,7 +146,7 @@ proc tail_pin {port} {
 
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops $inst 1
   }
 }

@@ -403,11 +403,15 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# spare flip-flops have their scan inputs tied low and belong to no chain
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     dict set scan_flops $inst 0
   } elseif {[regexp {^DFFH} $master] && [register_name $inst] ni $::env(SYNC_REGISTERS)} {
     incr plain_flops
@@ -467,6 +471,9 @@ dict for {inst used} $scan_flops {
 }
 if {$unchained} {
   fail "$unchained scan flip-flops are in no chain"
+}
+if {$spare_flops} {
+  puts "spare scan flip-flops outside the chains: $spare_flops"
 }
 set enable [$block findNet $::env(SCAN_ENABLE)]
 foreach inst [dict keys $scan_flops] {
