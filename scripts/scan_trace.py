@@ -118,9 +118,15 @@ def main():
                 plusargs.append(f"+length{chain}={len(flops)}")
                 plusargs.append(f"+invert{chain}={invert}")
 
+    # spare flip-flops stay off the chains, with the scan enable tied low
     scan_flops = [name for name, (cell, pins) in instances.items() if SCAN_CELL.match(cell)]
-    unchained = [name for name in scan_flops if name not in owner]
-    print(f"{len(scan_flops)} scan flip-flops, {len(owner)} on the chains, {len(unchained)} on none")
+    spares = [name for name in scan_flops if name.startswith("spare_")]
+    for name in spares:
+        driver = drivers.get(instances[name][1].get("SE"))
+        if name in owner or driver is None or not instances[driver[0]][0].startswith("TIELO"):
+            failures.append(f"spare {name}")
+    unchained = [name for name in scan_flops if name not in owner and name not in spares]
+    print(f"{len(scan_flops)} scan flip-flops, {len(owner)} on the chains, {len(spares)} spares, {len(unchained)} on none")
     for name in unchained[:10]:
         print(f"  not on a chain: {name}")
 
