@@ -15,6 +15,22 @@ niter_pfx,setup_slack_ns,0.02265
 niter_pfx,synth_cells,59968
 niter_pfx,timed_endpoints,83086
 niter_pfx,wire_length_um,927663
+niter_pfx_1500,bench_beat_rate_pct,100
+niter_pfx_1500,bench_latency_cycles,11
+niter_pfx_1500,bench_line_rate_pct,190
+niter_pfx_1500,cell_area_um2,12981.4
+niter_pfx_1500,core_area_um2,41839.3
+niter_pfx_1500,die_area_um2,55435.8
+niter_pfx_1500,excepted_endpoints,392
+niter_pfx_1500,exceptions,20
+niter_pfx_1500,hold_slack_ns,0.006599
+niter_pfx_1500,max_delays_ns,10.666
+niter_pfx_1500,period_ns,0.666
+niter_pfx_1500,power_mw,235.976
+niter_pfx_1500,setup_slack_ns,0.047996
+niter_pfx_1500,synth_cells,60346
+niter_pfx_1500,timed_endpoints,83290
+niter_pfx_1500,wire_length_um,932481
 niter_pfx_eco,bench_beat_rate_pct,100
 niter_pfx_eco,bench_latency_cycles,11
 niter_pfx_eco,bench_line_rate_pct,179
