@@ -4,6 +4,7 @@ GRADE_SOURCE = $(GRADE_DIR)/src
 GRADE_STAMPS = $(GRADE_DIR)/stamps
 GRADE_PNR_DIR = $(GRADE_DIR)/pnr
 GRADE_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_1500.toml
+PNR_SDC_1500 = flow/$(DESIGN_NAME)_1500_func.sdc
 $(shell mkdir -p $(GRADE_STAMPS))
 
 # the ECO's sources, then the level's own timing patches, if any
@@ -70,6 +71,26 @@ grade-signoff: grade
 	$(MAKE) grade-views || status=1; \
 	exit $$status
 
+# timing figures of the signed-off layout at each corner: insertion delay, R6, the read cycle and the
+# launch and capture spread of the worst paths, from sign-off's database, libraries and parasitics
+GRADE_SIGNOFF_OUT = $(SIGNOFF_DIR)/$(DESIGN_NAME)_1500
+GRADE_FIGURES_DIR = $(GRADE_DIR)/figures
+
+grade-figures:
+	@mkdir -p $(GRADE_FIGURES_DIR)
+	@for corner in SS TT FF; do \
+	  script=$(GRADE_SIGNOFF_OUT)/timing/func/$$corner/sta.tcl; \
+	  test -f $$script || { echo "no sign-off timing run at $$corner ($$script)"; exit 1; }; \
+	  FIGURES_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$script | tr -d '"')" \
+	  FIGURES_ODB=$(GRADE_SIGNOFF_OUT)/layout/final.odb FIGURES_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  FIGURES_SDC=$(PNR_SDC_1500) FIGURES_CORNER=$$corner FIGURES_PATHS=100 FIGURES_THREADS=$(CHECK_THREADS) \
+	  FIGURES_DECISION='g_lane*.u_lane.decision6*' FIGURES_LOOKUP='g_lane*.u_lane.*' \
+	  FIGURES_TSV=$(GRADE_FIGURES_DIR)/spread_$$corner.tsv \
+	  openroad -no_init -exit scripts/timing_figures.tcl > $(GRADE_FIGURES_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(GRADE_FIGURES_DIR)/$$corner.log; exit 1; }; \
+	  grep -E "^(corner|insertion|decision|sram|worst|spread)" $(GRADE_FIGURES_DIR)/$$corner.log; \
+	done
+
 # continuous integration: the function checks on the level's sources, and its flow to gds with the
 # layout checks, the frozen pins and outline among them, after the ECO level's layout runs
 CI_GRADE_LAYOUT_CHECKS = frozen,placement,macros,grid,routing,slack
@@ -80,4 +101,4 @@ ci-grade-source: grade-source
 ci-grade-layout: ci-eco-layout grade
 	$(GRADE_MAKE) CI_LAYOUT_CHECKS=$(CI_GRADE_LAYOUT_CHECKS) ci-layout
 
-.PHONY: ci-grade-source ci-grade-layout grade-source grade-synth grade-place grade-cts grade grade-picture grade-checks grade-equiv grade-views grade-early grade-signoff
+.PHONY: grade-figures ci-grade-source ci-grade-layout grade-source grade-synth grade-place grade-cts grade grade-picture grade-checks grade-equiv grade-views grade-early grade-signoff
