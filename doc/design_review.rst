@@ -304,3 +304,43 @@ Release 1.0 was built as a new user would build it, from a fresh clone with an e
      - minor
      - The test aims in nine rounds, from four ``clk`` cycles before that count to four after it. With the mutant, the run fails for any count from 261 to 269.
      - ``resets``; run record "Extra mutant draws"
+
+Speed grade review
+------------------
+
+The plan for the 1.5 GHz speed grade (``niter_pfx_1500``) was reviewed against the budgets before any of its layout was made. The last rows come from the work on the level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - At 666 ps the worst SS path of the released layout, ``u_beat6.live[1]`` to ``u_inplace.packed7[14]``, is about 20 ps short. Its 39 ps between launch and capture arrival are about 8 ps of skew and the 5% derates on a 314 ps tree, so the tree can give about 14 ps, and the next path, ``u_inplace.excess7`` to ``u_offset.select8``, is also about 20 ps short from the same R7 registers.
+     - serious
+     - The plan counts on the tree for part of the gap only and on the data path first. Synthesis and repair at 666 ps close the R6-to-R7 and R7-to-R8 paths without an RTL change, and SLVT clock buffers shorten the tree by about 58 ps at SS. The released layout read at 666 ps fails by 22.1 ps; the new layout passes with +48.0 ps at SS.
+     - sign-off's slack check; the launch and capture spread on the worst 100 paths (run record "Speed grade")
+   * - SG-2
+     - The ECO level keeps 42.9 ps at R6 at 709 ps, about 0 at 666 ps, while the flow and the project's check hold the frozen level's 71 ps reserve, so the check would fail by construction.
+     - serious
+     - At this level R6 keeps no reserve, because the reason-9 term is in the RTL. The flow repairs R6 against the 21 ps uncertainty and the project's check holds 0 ps, both set for this level alone. The frozen level keeps its 71 ps. Spare groups are sized for fixes that add no term to a decision.
+     - ``make grade-checks`` (R6 keeps 77.5 ps at SS); R6 slack at each corner (run record "Speed grade")
+   * - SG-3
+     - The plan first left the faster part's starting utilization free, which relaxes a target. In the fixed core, 56% caps the synthesized cells near 10,770 um2.
+     - serious
+     - The target stays and the project's check judges it. The 666 ps netlist has 10,268 um2 of cells, 56.06%.
+     - ``make grade-checks``
+   * - SG-4
+     - The clock-tree stage restitches the chains in the order of the tree and took the spare flip-flops as chain members, whose tied scan input it then tried to disconnect (ODB-0372).
+     - minor
+     - The restitching and the chain checks leave the spare flip-flops out. The scan trace counts them apart and fails one on a chain or with its scan enable not tied low.
+     - ``make grade-checks`` (44 spare flip-flops, 16 chains shift at their traced lengths)
+   * - SG-5
+     - Flow changes for a new level could change the released layouts without notice.
+     - minor
+     - The speed grade's settings are read only at its own level. ``make check-released`` compares both released DEF files with release 1.0.1's MD5 sums in every ``make signoff``, and ``make check-faults`` shows it failing on a moved cell.
+     - ``make check-released``, ``make check-faults``

@@ -73,6 +73,41 @@ Clock insertion delay
 
 The block's core clock tree reaches its registers 313 ps after the ``clk`` pin at SS, 229 ps at TT and 182 ps at FF (mean arrival at the registers, sign-off figures of the ECO database in the release 1.0.1 run). ``pclk`` reaches its registers after 93, 66 and 52 ps. Port budgets count from the mean arrival at the port registers, which lie within 7.4 ps of it, so the top balances the transaction layer's and the crossbar port's registers to these figures. The timing models carry the same delays as clock tree path delays. The plan's clocking section says what sets the depth of the tree.
 
+Speed grade
+-----------
+
+``niter_pfx_1500`` is a part of the same function whose core clock runs at 666 ps (1.5 GHz). It drops into the place of the released part: die, core, pin shapes, layers and pin order are the same, which sign-off proves against the ECO database's routed DEF, and so are the ports, the latency in cycles, the credit rules, the registers and the exceptions above. ``make grade-views`` writes its views, named as above, into ``build/grade/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``niter_pfx_eco`` (1.41 GHz)
+     - ``niter_pfx_1500`` (1.5 GHz)
+   * - ``clk`` period
+     - 709 ps
+     - 666 ps
+   * - port budgets outside the block, west / east / APB
+     - 280 ps / 355 ps / 4 ns
+     - the same, in absolute time
+   * - core clock insertion delay, SS / TT / FF
+     - 313 / 229 / 182 ps
+     - 255 / 190 / 156 ps
+   * - power at the workload, TT
+     - 227.2 mW
+     - 236.0 mW
+   * - static IR drop, VDD / VSS
+     - 1.27% / 1.39%
+     - 1.32% / 1.45%
+   * - SLVT share
+     - 8.22%
+     - 16.31%
+   * - pins, layers, outline
+     - as listed below
+     - unchanged
+
+The top balances the transaction layer's and the crossbar port's registers to the faster part's shorter insertion delay, which its timing models carry as clock tree path delays. The reset and clock-crossing bounds that the top adds for ``rst_n`` and the core side of the crossings are one period of 666 ps. With ideal supplies on its M9 pins the faster part drops 1.32% on VDD and 1.45% on VSS at 236.0 mW, which leaves the top 1.68% and 1.55% of the supply (sign-off run of the speed grade, run record "Speed grade"), with the same caveat on the macros' power as above. The part has 22 further spare-cell groups over its core, which the plan's section Speed grade describes.
+
 Credits
 -------
 

@@ -17,6 +17,8 @@ Names
      - ``niter_pfx``
    * - level of the ECO database
      - ``niter_pfx_eco``
+   * - level of the 1.5 GHz speed grade
+     - ``niter_pfx_1500`` (``clk`` at 666 ps)
    * - core clock and reset
      - ``clk`` (709 ps), ``rst_n``
    * - APB clock and reset
@@ -251,6 +253,122 @@ The term starts at the new R5 registers and is ready about 250 ps into the cycle
 The register block gets the counter of reason 9, built like the others: a registered event count (3 bits) from the four decision registers, then the saturating 32-bit sum and the clear on write. Its read data joins the APB read multiplexer. The ECO adds 51 flip-flops: four in each lane, 32 for the count and three for the event count. Each loads every cycle, so each is clocked by the free-running core clock, never behind a clock gate.
 
 The change is made on the routed frozen database. The patched RTL is synthesized with the frozen settings. The fan-in cones of the registers whose next state changes (the R6 registers above, the new R5 permission registers, the event count and counter, and the APB read data register) are copied into the database in place of the old cones, and the old gates left without loads are removed. A new gate uses a spare cell of its type beside the PASID macros where one is near its place. New flip-flops are made scan flip-flops, stitched into the nearest chain of their clock, which lengthens those chains, and hung on the nearest leaf of the ungated core clock tree. Only the changed nets are routed again, timing is repaired on the changed paths, and every unchanged cell keeps its place.
+
+Speed grade
+-----------
+
+``niter_pfx_1500`` is the ECO database's function with a core clock of 666 ps (1.5 GHz). It is laid out anew from synthesis in the released outline, with the released pins and pin order, the same latency in cycles, the port budgets in absolute time (280 ps west, 355 ps east, 4 ns APB), the same uncertainty and derates, and every other limit unchanged. Its sources are the ECO's patched copy. Its settings (grade/config.mk) override the frozen level's only where this section says, and its constraints differ from the 709 ps files only in the period and the bounds derived from it (the reset and clock-crossing maximum delays). The frozen and ECO levels rebuild byte for byte with the flow that builds it.
+
+The released ECO layout misses setup by 22.1 ps at 666 ps (run record "Speed grade"), because it was synthesized and repaired for 709 ps. Synthesis maps the logic for the period it is given, and the repairs after placement, the tree and routing aim at the clock in the constraints. The data path therefore gains most of the 43 ps from synthesis and repair at the new period, without an RTL change. The tree gains the rest through its shorter insertion delay. No path of the sign-off reports called for a register-for-register restructuring, so this level has no RTL patch of its own.
+
+Synthesis
+~~~~~~~~~
+
+The synthesis script and settings are the frozen level's, with the 666 ps constraints. The netlist has 60,378 cells (19,471 flip-flops) and 10,268 um2 of cells by the project's count, against 10,282 um2 for the ECO's netlist at 709 ps, because the logic is restructured for the shorter cycle rather than sized up. The starting utilization is 56.06% by the project's check, within the specification's 56% and the check's window of one point. The worst estimated path at synthesis runs from ``u_inplace.excess7`` to ``u_offset.select8`` (R7 to R8).
+
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Outline, macro rows, pins and the fences of the table-access and east port registers are the released ones. At 666 ps the worst path through a port (+57.8 ps, ``rx_data`` to ``u_parse.r0_class``) and the worst from a macro (+59.3 ps) lie about 10 ps above the worst path, so nothing asks for the macros to move. Placement timing at SS with scan flip-flops, clock gates, 5% OCV and the uncertainty, with ideal clocks, is +9.5 ps before the tree (the flow's placement report). R6 is repaired against the 21 ps uncertainty alone, because the reason-9 term is part of this level's logic and R6 keeps no reserve. The project's check holds its margin at 0 ps for this level.
+
+Clock tree
+~~~~~~~~~~
+
+Port budgets count from the mean arrival at the port registers, so the depth of the tree costs setup only through the 5% derates on the launch and capture branches below their common point. The tree was chosen from the figures in the clocking section, each built and judged by its own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Tree
+     - Insertion at SS (flow)
+     - Setup at SS (sign-off)
+     - Hold at FF (sign-off)
+   * - A
+     - released settings, LVT buffers, leaves of 20
+     - 306 to 325 ps
+     - +9.1 ps
+     - +6.0 ps
+   * - B (kept)
+     - SLVT buffers, leaves of 20
+     - 248 to 263 ps
+     - +48.0 ps
+     - +6.6 ps
+   * - C
+     - SLVT buffers, leaves of 40
+     - 281 to 293 ps
+     - not run
+     - not run
+
+SLVT buffers took about 58 ps off the flow's insertion estimate at SS, where the clocking section estimated 35 ps. Leaves of 40 lengthened the tree by about 30 ps against B, and the routed layout kept +7.9 ps in the flow against B's +45.7 ps, so leaves stay at 20. Gates cloned to the leaves were not built. The clocking section estimates that they would bring the derate cost of the worst path from 18 ps to about 12 ps, for about 450 more gates and a harder balance, and B keeps 48 ps of slack without them. The 1,471 SLVT clock buffers are 2.0 points of the SLVT share, which is 9.71% after placement and 16.31% in the final layout (project check), against 28% allowed.
+
+The table gives the spread between launch and capture on the worst 100 setup paths at SS (one path an endpoint): the launch clock's arrival at its register minus the capture clock's, with the SDC's derates and without them, read by ``scripts/timing_figures.tcl`` on sign-off's database and parasitics. Common-path pessimism removal gives part of it back in the slack (13 ps on the worst released path), which the spread leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - With derates, mean / max
+     - Without derates, mean / max
+     - Derate cost, mean
+   * - release 1.0.1 ECO database (709 ps)
+     - 42.4 / 47.1 ps
+     - 11.1 / 15.2 ps
+     - 31.3 ps
+   * - A
+     - 44.1 / 57.9 ps
+     - 12.3 / 25.7 ps
+     - 31.8 ps
+   * - B
+     - 34.8 / 45.1 ps
+     - 9.5 / 19.3 ps
+     - 25.3 ps
+
+The SLVT tree thus gives about 9 ps on these paths, 6.5 ps of derate and 2.8 ps of skew, in line with the review's estimate of about 14 ps on the worst path. A and B start from the same netlist, and B's setup slack is 39 ps higher, so about 30 ps of it lie in the data path of a different placement and repair rather than in the tree.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change must find spare cells near any register. Twenty-two groups are placed after global placement: 18 on a regular grid of six columns and three rows over the band between the macro rows, and four in the quarters of the edit network's cell area. Each group holds two NAND2, two NOR2, one AOI22, one OAI22, one XOR2, two inverters, one BUFx2 and two scan flip-flops (SDFHx1), with its inputs on its own tie-low cell. The gates serve a gate in a control term and a counter bit (XOR2 and a carry gate), the flip-flops a register stage or a counter bit. Because R6 keeps no reserve at this level, the groups are sized for fixes that add no term to a decision. A new block reason at R6 needs a new layout. The gates and tie cells are marked dont_touch, so that no repair uses them, and the flip-flops are left free, so that the tree builder hangs them on the ungated leaves. Their scan inputs and enable are tied low, and the project's scan and floorplan checks count them outside the chains. The 286 cells (242 gates and ties, 44 flip-flops) take 38.5 um2, 0.3% of the cell area. The four lane groups beside the PASID macros stay as in the frozen level.
+
+Timing at sign-off
+~~~~~~~~~~~~~~~~~~
+
+The level's whole sign-off passed with every check (run record "Speed grade"). The table gives its timing figures. Setup and hold are sign-off's, R6 at SS is the project's check, and the other rows come from ``scripts/timing_figures.tcl`` on sign-off's database and parasitics of each corner. The read cycle rows rest on the macros' typical-only timing, derated by 10%, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, functional mode
+     - +48.0 ps
+     - +147.8 ps
+     - +185.5 ps
+   * - hold, both modes
+     - +20.2 ps
+     - +12.7 ps
+     - +6.6 ps
+   * - R6 setup slack (project check, margin 0 ps)
+     - +77.5 ps
+     - +261.2 ps
+     - +346.7 ps
+   * - read cycle: macro output, tag compare and bank select into R5
+     - +61.4 ps
+     - +151.9 ps
+     - +193.4 ps
+   * - read cycle: macro output into the table engine's read register
+     - +59.3 ps
+     - +147.8 ps
+     - +187.8 ps
+   * - core clock insertion delay (mean at the registers)
+     - 254.6 ps
+     - 190.3 ps
+     - 156.1 ps
+
+The worst SS paths run from R7 to R8 (``u_inplace.deferred7`` to ``u_offset.template_select8``, +48.0 ps) and from R6 to R7 (``u_beat6.live[0]`` to ``u_inplace.packed7[14]``, +51.3 ps). The port registers lie within 8.5 ps of the mean clock arrival, against 33.3 ps allowed (5% of the period). Scan shift setup at 10 ns keeps +265.2 ps. The power at the workload rises to 236.0 mW at TT, because the macros' Liberty power scales with the clock (221.4 mW with the specification's 88 mW of IR figures) and the cells draw 14.6 mW. The static IR drop is 1.32% on VDD and 1.45% on VSS.
 
 Sizing
 ------

@@ -208,5 +208,45 @@ Each row is one run of the full-size design, or of its sources only where the st
      - 0
      - not run
      - 12,998
+   * - speed_grade, the release 1.0.1 ECO layout timed at 666 ps
+     - timing only, with sign-off's SS parasitics
+     - -22.1
+     - -1.42
+     - not timed
+     - as released
+     - as released
+     - 12,998
+   * - speed_grade, layout A (synthesis at 666 ps, released flow settings)
+     - sign-off's slack, electrical, frozen, placement and routing checks
+     - +9.1
+     - 0
+     - +6.0
+     - 0
+     - 0 router markers
+     - not kept
+   * - speed_grade, layout B (SLVT clock buffers, spare groups)
+     - sign-off's slack and electrical checks
+     - +48.0
+     - 0
+     - +6.6
+     - 0
+     - 0 router markers
+     - 12,981
+   * - speed_grade, layout C (as B, leaves of 40 sinks)
+     - flow to GDS
+     - +7.9 (flow)
+     - 0
+     - not timed
+     - 0
+     - 0 router markers
+     - 12,950
+   * - speed_grade, niter_pfx_1500, whole sign-off of layout B with ``--record``
+     - signoff, SIGNOFF PASS
+     - +48.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,981
 
 runs/signoff.csv holds the figures of both levels from the release run (release_1), which later runs are held to.
