@@ -3,7 +3,7 @@ Niter-PFX interface
 
 Niter-PFX is seen at four groups of ports: the received stream from the transaction layer on the west edge, the edited stream to the crossbar on the east edge, the APB4 completer on the south edge, and scan. This document gives what is visible at those ports and in the registers, fully enough to verify the block from its pins.
 
-This document describes the ECO database (``niter_pfx_eco``), which is the one handed off. It differs from the frozen database (``niter_pfx``) in reason 9 and its counter, and in the lengths of its scan chains. The frozen database never blocks a TLP with reason 9, and its BLOCK_COUNT 9 reads zero and ignores writes.
+This document describes the ECO database (``niter_pfx_eco``), which is the one handed off, and the 1.5 GHz speed grade (``niter_pfx_1500``), which has the same function and ports. It differs from the frozen database (``niter_pfx``) in reason 9 and its counter, and in the lengths of its scan chains. The frozen database never blocks a TLP with reason 9, and its BLOCK_COUNT 9 reads zero and ignores writes.
 
 Parameters
 ----------
@@ -27,7 +27,7 @@ Clocks and resets
    * - Port
      - Meaning
    * - ``clk``
-     - core clock, 709 ps
+     - core clock, 709 ps (666 ps in the 1.5 GHz speed grade, whose behaviour in cycles is the same)
    * - ``rst_n``
      - core reset of the whole port, active low, asserted asynchronously, at least 40 ns long
    * - ``pclk``
