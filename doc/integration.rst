@@ -144,4 +144,4 @@ The drop is read at 227.2 mW. The standard cells draw 13.6 mW at the workload. T
 Scan
 ----
 
-Sixteen chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, each from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 10 ns on both clocks with ``scan_en`` high. In the ECO database chains 0 to 14 hold 1,288 to 1,321 flip-flops and chain 15 holds 84, since the ECO's 51 new flip-flops joined the nearest chains; the frozen database has 1,288 or 1,289 on each ``clk`` chain. The tables cannot be written while ``scan_en`` is high.
+Sixteen chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, each from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 10 ns on both clocks with ``scan_en`` high. In the ECO database chains 0 to 14 hold 1,288 to 1,321 flip-flops and chain 15 holds 84, since the ECO's 51 new flip-flops joined the nearest chains; the frozen database has 1,288 or 1,289 on each ``clk`` chain. The speed grade has 1,291 or 1,292 on each ``clk`` chain and 84 on chain 15, and its 44 spare flip-flops are on no chain. The tables cannot be written while ``scan_en`` is high.
