@@ -102,6 +102,8 @@ R6 keeps 77.5 ps at SS with no reserve asked, so the reason-9 term, which this l
 Sign-off
 --------
 
+.. image:: grade_layout.png
+
 Layout B was signed off whole with ``--record`` (``signoff run signoff/niter_pfx_1500.toml --record``), which wrote the level's row of runs/signoff.csv. It took 44 minutes on this machine.
 
 .. code-block:: text
