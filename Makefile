@@ -227,6 +227,14 @@ check-scan-fault: $(SCAN_NETLIST) $(LVT_MODELS) $(SLVT_MODELS)
 	@python3 tests/cases/cut_scan_chain.py $< $(SCAN_FAULT_DIR)/intact_chains.txt $(SCAN_FAULT_CHAIN) $(SCAN_FAULT_DIR)/cut.v
 	$(call scan_check,$(SCAN_FAULT_DIR)/cut.v,$(SCAN_FAULT_DIR),$(SCAN_FAULT_DIR)/intact.txt)
 
+# a copy of a netlist with spare flip-flops, in which one has its scan enable on scan_en: must fail
+SCAN_SPARE_FAULT_DIR = $(CHECKS_DIR)/scan_spare_fault
+
+check-scan-spare-fault: $(SCAN_NETLIST) $(LVT_MODELS) $(SLVT_MODELS)
+	@mkdir -p $(SCAN_SPARE_FAULT_DIR)
+	@python3 tests/cases/spare_on_scan_enable.py $< $(SCAN_SPARE_FAULT_DIR)/spare.v
+	$(call scan_check,$(SCAN_SPARE_FAULT_DIR)/spare.v,$(SCAN_SPARE_FAULT_DIR),)
+
 # reset from an unknown state: the RTL and the synthesized netlist
 RESET_DIR = $(CHECKS_DIR)/reset_x
 RESET_NETLISTS ?= $(NETLIST)
@@ -317,7 +325,7 @@ check-faults:
 	done; \
 	exit $$status
 
-.PHONY: check-released check-released-fault check-floorplan-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks check-faults
+.PHONY: check-scan-spare-fault check-released check-released-fault check-floorplan-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks check-faults
 
 # the ECO level
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml

@@ -54,6 +54,10 @@ grade-picture: grade-source
 grade-checks: grade-source
 	$(GRADE_MAKE) checks
 
+# the spare part of the scan check, given its bad input, must fail
+grade-check-scan-spare-fault: grade-source
+	$(GRADE_MAKE) check-scan-spare-fault
+
 grade-equiv: grade-source
 	$(GRADE_MAKE) equiv
 
@@ -101,4 +105,4 @@ ci-grade-source: grade-source
 ci-grade-layout: ci-eco-layout grade
 	$(GRADE_MAKE) CI_LAYOUT_CHECKS=$(CI_GRADE_LAYOUT_CHECKS) ci-layout
 
-.PHONY: grade-figures ci-grade-source ci-grade-layout grade-source grade-synth grade-place grade-cts grade grade-picture grade-checks grade-equiv grade-views grade-early grade-signoff
+.PHONY: grade-check-scan-spare-fault grade-figures ci-grade-source ci-grade-layout grade-source grade-synth grade-place grade-cts grade grade-picture grade-checks grade-equiv grade-views grade-early grade-signoff

@@ -153,6 +153,6 @@ Layout B was signed off whole with ``--record`` (``signoff run signoff/niter_pfx
      - 12,998 um2, 8.22%
      - 12,981 um2, 16.31%
 
-The frozen check compares the layout with the ECO database's routed DEF and keeps ports, pin shapes, pin order and the outline. The project's checks passed on the same layout (``make grade-checks``): the 16 chains shift at their traced lengths with the 44 spare flip-flops counted apart, no control output is unknown after either reset on the RTL, the synthesized and the routed netlist, the starting utilization is 56.06%, the SLVT share 16.31%, the port registers lie within 8.2 ps of the mean arrival in the project's own reading, R6 keeps 77.5 ps against a margin of 0 ps, and the floorplan, pin, layer and chain targets hold. The equivalence checker proves the routed netlist equal to the level's RTL (``make grade-equiv``), and ``make grade-views`` writes the hand-off views.
+The frozen check compares the layout with the ECO database's routed DEF and keeps ports, pin shapes, pin order and the outline. The project's checks passed on the same layout (``make grade-checks``): the 16 chains shift at their traced lengths with the 44 spare flip-flops counted apart, no control output is unknown after either reset on the RTL, the synthesized and the routed netlist, the starting utilization is 56.06%, the SLVT share 16.31%, the port registers lie within 8.2 ps of the mean arrival in the project's own reading, R6 keeps 77.5 ps against a margin of 0 ps, and the floorplan, pin, layer and chain targets hold. The equivalence checker proves the routed netlist equal to the level's RTL (``make grade-equiv``), and ``make grade-views`` writes the hand-off views. The scan trace's new condition on spare flip-flops fails on a copy of the routed netlist with one spare's scan enable moved to ``scan_en`` (``make grade-check-scan-spare-fault``: ``scan trace FAIL: chains broken ['spare spare_edit0_10']``).
 
 The macros' power follows the clock in their Liberty, so the macro figure rose from 213.6 mW to 221.4 mW, of which 88 mW are the specification's IR figures. Sign-off's DRC drew 112 of the 560 windows, as at the other levels; no further draws were made on this layout.
