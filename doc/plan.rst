@@ -326,6 +326,9 @@ The table gives the spread between launch and capture on the worst 100 setup pat
 
 The SLVT tree thus gives about 9 ps on these paths, 6.5 ps of derate and 2.8 ps of skew, in line with the review's estimate of about 14 ps on the worst path. A and B start from the same netlist, and B's setup slack is 39 ps higher, so about 30 ps of it lie in the data path of a different placement and repair rather than in the tree.
 
+Routing
+~~~~~~~
+
 Routing and repair are the frozen level's stages. The router left no marker, the repair stage found no M1 wire across a pin bar, and the first whole sign-off found no violation, so no scripted ECO stage was needed for last violations.
 
 Spare cells
