@@ -248,5 +248,29 @@ Each row is one run of the full-size design, or of its sources only where the st
      - 0
      - 0
      - 12,981
+   * - release_1_1, niter_pfx
+     - make signoff, SIGNOFF PASS
+     - +22.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,943
+   * - release_1_1, niter_pfx_eco
+     - make signoff, SIGNOFF PASS
+     - +20.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,998
+   * - release_1_1, niter_pfx_1500
+     - make signoff, SIGNOFF PASS
+     - +48.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,981
 
-runs/signoff.csv holds the figures of both levels from the release run (release_1), which later runs are held to.
+runs/signoff.csv holds the figures of the frozen and ECO levels from the release run (release_1) and of the speed grade from its first whole sign-off (speed_grade), which later runs are held to.
