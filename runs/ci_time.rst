@@ -41,3 +41,7 @@ The sdc, constrained and exceptions checks share one audit of every path in both
      - ``2859eb1``
      - 28 min 35 s
      - pass: the same parts (mutants 6 minutes); routed DEFs of both levels as in the release 1.0.1 run
+   * - clean checkout, three levels, alone on the machine, empty HOME (``.ci/run``), release 1.1
+     - ``ca8beec``
+     - 40 min 8 s
+     - pass: the parts above, and the speed grade's source checks, its flow to GDS, early run, floorplan, target and equivalence checks and its layout run with the frozen comparison of pins and outline (mutants 5 minutes); routed DEFs of all three levels as in the release 1.1 run

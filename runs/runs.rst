@@ -272,5 +272,13 @@ Each row is one run of the full-size design, or of its sources only where the st
      - 0
      - 0
      - 12,981
+   * - ci_time, ``.ci/run`` on a clean checkout of ``ca8beec``, niter_pfx_1500
+     - make ci: flow to GDS and sign-off's layout checks with the frozen comparison, no DRC
+     - +48.0
+     - 0
+     - +6.6
+     - 0
+     - not run
+     - 12,981
 
 runs/signoff.csv holds the figures of the frozen and ECO levels from the release run (release_1) and of the speed grade from its first whole sign-off (speed_grade), which later runs are held to.
