@@ -3,7 +3,7 @@ Niter-PFX interface
 
 Niter-PFX is seen at four groups of ports: the received stream from the transaction layer on the west edge, the edited stream to the crossbar on the east edge, the APB4 completer on the south edge, and scan. This document gives what is visible at those ports and in the registers, fully enough to verify the block from its pins.
 
-This document describes the ECO database (``niter_pfx_eco``), which is the one handed off, the 1.5 GHz speed grade (``niter_pfx_1500``) and the low-power part (``niter_pfx_lp``), which have the same function and ports. The low-power part gates each SRAM macro's clock while the macro is idle, which changes nothing that is seen at the ports or registers. The ECO database differs from the frozen database (``niter_pfx``) in reason 9 and its counter, and in the lengths of its scan chains. The frozen database never blocks a TLP with reason 9, and its BLOCK_COUNT 9 reads zero and ignores writes.
+This document describes the ECO database (``niter_pfx_eco``), which is the one handed off, the 1.5 GHz speed grade (``niter_pfx_1500``) and the low-power part (``niter_pfx_lp``), which have the same function and ports. The low-power part gates each SRAM macro's clock while the macro is idle, which changes nothing that is seen at the ports or registers. The ECO database differs from the frozen database (``niter_pfx``) in reason 9 and its counter, and in the lengths of its scan chains. The frozen database never blocks a TLP with reason 9, and its BLOCK_COUNT 9 reads zero and ignores writes. The speed grade's metal revision A1 (``niter_pfx_1500_a1``) differs from the speed grade only in STATUS, as given in section "STATUS at revision A1".
 
 Parameters
 ----------
@@ -375,6 +375,37 @@ Reserved bits read zero and ignore writes. Fields read back as written, MAX_E2E 
 An access completes with PSLVERR, and has no effect, when its address is not in the table or not word aligned, when a write has a ``apb_pstrb`` other than 1111b, or when TABLE_COMMAND is written with a value other than 1 or 2 or with table 3 in TABLE_INDEX. Index bits above a table's size are ignored. ``apb_pprot`` is ignored. For the steering table only TABLE_DATA_LO is used, and a read command sets TABLE_DATA_HI to zero.
 
 A write to TABLE_COMMAND completes when the command has been carried out in every copy. A write or read command waits for a cycle in which no lane makes a lookup. After it, or a row of a clear, has waited 32 cycles, ingress credits stop until the command, or the clear and any command behind it, is done, so it completes within a bounded time once the block is drained. A clear takes 256 such cycles and runs after its APB write has completed.
+
+STATUS at revision A1
+---------------------
+
+At ``niter_pfx_1500_a1`` STATUS bits 10:1 are BLOCKED 1 to 10, one bit for each block reason, so that software can poll one register instead of ten counters. Every other bit, every other register and the access rules are as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - clear running
+     - RO
+     - as above
+   * - 10:1
+     - BLOCKED r (bit r)
+     - W1C
+     - a TLP has been blocked with reason r since the bit was last cleared
+   * - 31:11
+     - reserved
+     - RO
+     - read zero, ignore writes
+
+BLOCKED r is set at the clock edge at which BLOCK_COUNT r takes an increment, that is, in every cycle in which the register block's registered count of reason r events is not zero. It is set also when BLOCK_COUNT r has stopped at 0xFFFFFFFF, and also when BLOCK_COUNT r is written in the same cycle. It stays set until it is cleared.
+
+A write to STATUS that completes without PSLVERR clears each BLOCKED bit that is written with 1 and leaves the others. Writing bit 0 or bits 31:11 has no effect. A write with ``apb_pstrb`` other than 1111b completes with PSLVERR and clears nothing, as for every register. When an event of reason r falls in the cycle in which the clearing write takes effect, BLOCKED r stays set, so no event is lost. ``rst_n`` clears every BLOCKED bit, ``presetn`` none.
+
+A read returns the bits as they are in the cycle in which the core side finishes the access. The bits are read together with bit 0, so a read while a clear runs gives bit 0 set and the BLOCKED bits as they stand. A TLP blocked with reason r that has left on ``tx`` before the setup phase of a read has set BLOCKED r in that read's answer, unless a clearing write completed between the two. After a clearing write, a TLP of reason r that has left on ``tx`` before the write's setup phase does not set the bit again, a TLP received on ``rx`` after the write's ``apb_pready`` does, and those in between may or may not.
 
 Where requests meet
 -------------------
