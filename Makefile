@@ -63,7 +63,7 @@ synth: $(NETLIST)
 
 # layout
 STAGES = floorplan place cts route repair finish
-STAGE_SCRIPTS = $(foreach stage,$(STAGES) views eco,flow/$(stage).tcl)
+STAGE_SCRIPTS = $(foreach stage,$(STAGES) views eco revision revision_hold revision_finish,flow/$(stage).tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 LAYOUT_INPUTS = $(FLOW_HELPERS) $(wildcard $(PNR_HOOKS)/*.tcl) flow/config.mk $(LEVEL_CONFIG) $(FUNC_SDC) $(SHIFT_SDC)
 LAYOUT_SETTINGS = $(LAYOUT_TOOL) $(LAYOUT_VALUES)
@@ -139,6 +139,7 @@ PICTURE_RESOLUTION ?= 0.25
 
 picture: $(PNR_DIR)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=$(PNR_DIR)/$(DESIGN_NAME).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PICTURE_NETS="$(PICTURE_NETS)" PICTURE_AREA="$(PICTURE_AREA)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 floorplan: $(PNR_DIR)/floorplan.odb
@@ -326,7 +327,7 @@ checks: check-scan check-reset-x check-targets check-floorplan
 
 # each check, given its bad input, must reach its own verdict of failure; a crash before it does not count
 CHECK_FAULTS = check-scan-fault:check-scan check-reset-x-fault:check-reset-x check-targets-fault:check-targets check-floorplan-fault:check-floorplan \
-  eco-check-wires-fault:eco-check-wires check-released-fault:check-released check-released-grade-fault:check-released \
+  eco-check-wires-fault:eco-check-wires check-released-fault:check-released check-released-grade-fault:check-released check-released-lp-fault:check-released \
   grade-check-scan-spare-fault:check-scan lp-check-scan-spare-fault:check-scan lp-check-gate-fault:gate-assertion
 
 check-faults:
@@ -340,7 +341,7 @@ check-faults:
 	done; \
 	exit $$status
 
-.PHONY: check-scan-spare-fault check-released check-released-fault check-floorplan-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks check-faults
+.PHONY: check-scan-spare-fault check-released check-released-fault check-released-grade-fault check-released-lp-fault check-floorplan-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks check-faults
 
 # power of a signed-off level: its split by sign-off's instance table and activity, and an estimate of
 # the peak at line rate with the static drop at that power, all resting on the fakeram Liberty
@@ -416,13 +417,16 @@ include grade/grade.mk
 # the low-power part
 include lp/lp.mk
 
-# the released levels rebuild byte for byte: their routed DEF files against those of their releases
-RELEASED_SUMS = signoff/release_1_0_1.md5 signoff/release_1_1.md5
+# the speed grade's metal revision A1
+include a1/a1.mk
 
-# $(1): frozen DEF, $(2): ECO DEF, $(3): speed grade DEF
+# the released levels rebuild byte for byte: their routed DEF files against those of their releases
+RELEASED_SUMS = signoff/release_1_0_1.md5 signoff/release_1_1.md5 signoff/release_1_2.md5
+
+# $(1): frozen DEF, $(2): ECO DEF, $(3): speed grade DEF, $(4): low-power DEF
 define released_check
 @status=0; \
-for pair in $(DESIGN_NAME):$(1) $(DESIGN_NAME)_eco:$(2) $(DESIGN_NAME)_1500:$(3); do \
+for pair in $(DESIGN_NAME):$(1) $(DESIGN_NAME)_eco:$(2) $(DESIGN_NAME)_1500:$(3) $(DESIGN_NAME)_lp:$(4); do \
   level=$${pair%%:*}; def=$${pair#*:}; \
   want=$$(cat $(RELEASED_SUMS) | awk -v level=$$level '$$2 == level {print $$1}'); \
   got=$$(md5sum < $$def | cut -d' ' -f1); \
@@ -432,21 +436,27 @@ done; \
 if [ $$status -eq 0 ]; then echo "check-released: PASS"; else echo "check-released: FAIL"; exit 1; fi
 endef
 
-check-released: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade
-	$(call released_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def)
+check-released: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
+	$(call released_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def,$(LP_PNR_DIR)/final.def)
 
-# a copy of the frozen DEF, and one of the speed grade's, with one cell moved a site to the east: each must fail
+# a copy of the frozen DEF, one of the speed grade's and one of the low-power part's, each with one cell moved
+# a site to the east: each must fail
 RELEASED_FAULT_DIR = $(CHECKS_DIR)/released_fault
 
-check-released-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade
+check-released-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
 	@mkdir -p $(RELEASED_FAULT_DIR)
 	@python3 tests/cases/move_cell.py $(PNR_DIR)/final.def $(RELEASED_FAULT_DIR)/moved.def 54
-	$(call released_check,$(RELEASED_FAULT_DIR)/moved.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def)
+	$(call released_check,$(RELEASED_FAULT_DIR)/moved.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def,$(LP_PNR_DIR)/final.def)
 
-check-released-grade-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade
+check-released-grade-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
 	@mkdir -p $(RELEASED_FAULT_DIR)
 	@python3 tests/cases/move_cell.py $(GRADE_PNR_DIR)/final.def $(RELEASED_FAULT_DIR)/moved_1500.def 54
-	$(call released_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(RELEASED_FAULT_DIR)/moved_1500.def)
+	$(call released_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(RELEASED_FAULT_DIR)/moved_1500.def,$(LP_PNR_DIR)/final.def)
+
+check-released-lp-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
+	@mkdir -p $(RELEASED_FAULT_DIR)
+	@python3 tests/cases/move_cell.py $(LP_PNR_DIR)/final.def $(RELEASED_FAULT_DIR)/moved_lp.def 54
+	$(call released_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def,$(RELEASED_FAULT_DIR)/moved_lp.def)
 
 # hand-off views, one session a corner
 # their stamp, logs and run-time files stay beside them, so that the layout folder is only read
@@ -473,8 +483,8 @@ views: $(VIEWS_DIR)/$(VIEWS_NAME).lef
 # sign-off
 # each level in turn, the frozen one first: the whole sign-off and the project's checks, then the
 # hand-off views of the ECO database, the comparison of the released levels with their releases,
-# the speed grade's and the low-power part's sign-off, checks and views, and last each check on its
-# bad input; fails at the end if any part failed.
+# the speed grade's, the low-power part's and the metal revision's sign-off, checks and views, and
+# last each check on its bad input; fails at the end if any part failed.
 # SIGNOFF_FLAGS passes flags to every run, such as --record, which writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -489,6 +499,7 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(NETLIST)
 	$(MAKE) check-released || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) a1-signoff || status=1; \
 	$(MAKE) check-faults || status=1; \
 	exit $$status
 
@@ -520,7 +531,7 @@ CI_JOBS = 4
 
 ci: tools-check
 	$(MAKE) --output-sync=target -j $(CI_JOBS) ci-source ci-layout ci-eco-source ci-eco-layout ci-grade-source ci-grade-layout \
-    ci-lp-source ci-lp-layout
+    ci-lp-source ci-lp-layout ci-a1-source ci-a1-layout
 
 ci-source:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) --out $(SIGNOFF_DIR)/ci_source

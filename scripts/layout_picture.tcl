@@ -9,4 +9,14 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Tracks/Pref Tracks/Non\ Pref} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE_PNG)
+# nets to show, such as the wires that a revision changed
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  foreach pattern $::env(PICTURE_NETS) {
+    select -type Net -name $pattern -highlight 0
+  }
+}
+set area {}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$area {*}$hidden $::env(PICTURE_PNG)

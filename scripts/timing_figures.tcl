@@ -155,6 +155,27 @@ if {[info exists ::env(FIGURES_GATES)]} {
   report_insertion gates [get_pins -of_objects [get_cells -of_objects $gate_enable_pins] -filter is_clock]
 }
 
+# a metal revision's new paths: event taps into the new registers, the registers into the read data, the
+# write strobe and the address select, and the counters' adder whose inputs the taps load
+if {[info exists ::env(FIGURES_REVISION)]} {
+  set pattern $::env(FIGURES_REVISION)
+  set next_pins [get_pins -quiet -of_objects [get_nets -quiet ${pattern}_next_n] -filter "direction == input"]
+  set read_nets [get_nets -quiet ${pattern}_read]
+  set strobe_nets [get_nets -quiet $::env(FIGURES_REVISION_STROBE)]
+  set select_nets [get_nets -quiet $::env(FIGURES_REVISION_SELECT)]
+  set adder_pins [get_pins -quiet $::env(FIGURES_REVISION_ADDER)/D]
+  if {![llength $next_pins] || ![llength $read_nets] || ![llength $strobe_nets] || ![llength $select_nets] || ![llength $adder_pins]} {
+    error "a revision path group matches nothing"
+  }
+  foreach side {max min} name {setup hold} {
+    puts "revision event $name [describe [worst $side -to $next_pins]]"
+    puts "revision read $name [describe [worst $side -through $read_nets]]"
+    puts "revision strobe $name [describe [worst $side -through $strobe_nets]]"
+    puts "revision select $name [describe [worst $side -through $select_nets]]"
+    puts "revision adder $name [describe [worst $side -to $adder_pins]]"
+  }
+}
+
 # clk group
 set worst_setup [worst max -path_group clk]
 set worst_setup_slack [get_property $worst_setup slack]

@@ -1,0 +1,217 @@
+# folders
+A1_DIR = build/a1
+A1_SOURCE = $(A1_DIR)/src
+A1_STAMPS = $(A1_DIR)/stamps
+A1_PNR_DIR = $(A1_DIR)/pnr
+A1_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_1500_a1.toml
+A1_SIGNOFF_OUT = $(SIGNOFF_DIR)/$(DESIGN_NAME)_1500_a1
+$(shell mkdir -p $(A1_STAMPS))
+
+# the speed grade's sources, then the revision's own patches, kept apart so that no released level takes them
+A1_PATCHES = $(GRADE_PATCHES) $(sort $(wildcard a1/*.patch))
+
+# each target of the level runs in a make of its own with the speed grade's settings and constraints; the
+# revision has no layout flow of its own, so the flow's folder is one that nothing reads, and the checks,
+# equivalence and views name the stage's results
+A1_MAKE = $(MAKE) --no-print-directory LEVEL_CONFIG=grade/config.mk DESIGN_JSON=a1/design.json \
+  STAMPS=$(A1_STAMPS) SYNTH_DIR=$(A1_DIR)/synth PNR_DIR=$(A1_DIR)/no_flow CHECKS_DIR=$(A1_DIR)/checks \
+  EQUIV_NETLIST=$(A1_PNR_DIR)/final.v SCAN_NETLIST=$(A1_PNR_DIR)/final.v \
+  TEST_DIR=$(A1_DIR)/test EQUIV_DIR=$(A1_DIR)/equiv VIEWS_DIR=$(A1_DIR)/views VIEWS_LAYOUT=$(A1_PNR_DIR) \
+  VIEWS_NAME=$(DESIGN_NAME)_1500_a1 SIGNOFF_CONFIG=$(A1_SIGNOFF_CONFIG) SIGNOFF_DIR=$(SIGNOFF_DIR)/a1 \
+  MACRO_MODELS="$(addprefix $(A1_SOURCE)/,$(MACRO_MODELS))" \
+  RESET_NETLISTS="$(A1_DIR)/synth/$(DESIGN_NAME).v $(A1_PNR_DIR)/final.v" DECISION_MARGIN_PS=0
+
+# patched copy of the sources
+$(eval $(call stamp,a1_source,$(ECO_SOURCE_FILES) $(A1_PATCHES),$(A1_PATCHES),$(A1_STAMPS)))
+
+$(A1_DIR)/source.sha: $(A1_STAMPS)/a1_source.sum
+	@rm -rf $(A1_SOURCE) && mkdir -p $(A1_SOURCE)
+	@cp -r rtl model tb $(A1_SOURCE)/
+	@for patch in $(A1_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(A1_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@cd $(A1_SOURCE) && find rtl model tb -type f | sort | xargs sha256sum > $(abspath $@)
+
+$(A1_SOURCE)/%: $(A1_DIR)/source.sha ;
+
+a1-source: $(A1_DIR)/source.sha
+
+# synthesis of the revision's RTL with the speed grade's settings: the reference for equivalence, never laid out
+a1-synth: a1-source
+	$(A1_MAKE) synth
+
+.PHONY: a1-source a1-synth
+
+# the metal-only stage on the released speed grade's routed database (revision A0), which make rebuilds
+# byte for byte: the connection plan, the cut of kept nets, the route of the changed and new nets on M2 to
+# M5 with every other wire held, and the splice of their wires into A0's DEF
+A0_DIR = $(GRADE_PNR_DIR)
+A1_PLAN = $(A1_PNR_DIR)/revision.tcl
+A1_SPARES = $(A1_PNR_DIR)/spares_used.tsv
+A1_LIBERTY = $(filter %_RVT_TT_nldm_211120.lib.gz %_RVT_TT_nldm_220122.lib.gz %_RVT_TT_nldm_220123.lib,$(call corner_libs,TT))
+A1_ROUTE_SETTINGS = REVISION_BOTTOM_LAYER=M2 REVISION_TOP_LAYER=M5
+$(shell mkdir -p $(A1_PNR_DIR)/stamps)
+
+$(eval $(call stamp,a1_plan,$(A0_DIR)/final.v $(A0_DIR)/final.def scripts/revision_plan.py,$(A1_LIBERTY),$(A1_PNR_DIR)/stamps))
+
+$(A1_PLAN): $(A1_PNR_DIR)/stamps/a1_plan.sum
+	python3 scripts/revision_plan.py $(A0_DIR)/final.v $(A0_DIR)/final.def --liberty $(A1_LIBERTY) \
+	  --tcl $@ --spares $(A1_SPARES) --report $(A1_PNR_DIR)/revision_plan.txt > $(A1_PNR_DIR)/revision_plan.log \
+	  || { tail -5 $(A1_PNR_DIR)/revision_plan.log; exit 1; }
+	@grep -E "^(tap|grid groups|lane group|spares used)" $(A1_PNR_DIR)/revision_plan.txt
+
+$(A1_SPARES): $(A1_PLAN) ;
+
+$(A1_PNR_DIR)/cut.def: $(A1_PLAN) scripts/revision_def.py
+	python3 scripts/revision_def.py cut $(A0_DIR)/final.def --plan $(A1_PLAN) --output $@
+
+$(eval $(call stamp,a1_edit,$(A1_PNR_DIR)/cut.def $(A1_PLAN) flow/revision.tcl,$(LAYOUT_TOOL),$(A1_PNR_DIR)/stamps))
+
+A1_REVISION_SETTINGS = REVISION_START_DEF=$(A1_PNR_DIR)/cut.def REVISION_PLAN=$(A1_PLAN) REVISION_EDITED_DEF=$(A1_PNR_DIR)/edited.def
+
+$(A1_PNR_DIR)/edited.def: $(A1_PNR_DIR)/stamps/a1_edit.sum
+	$(call run_layout,revision,revision_edit,$(A1_REVISION_SETTINGS),$(A1_PNR_DIR))
+	@grep -E "^plan applied" $(A1_PNR_DIR)/revision_edit.log
+
+# shift hold at the fast corner on every spliced scan input, from the placement, before the route
+$(A1_PNR_DIR)/shift_hold.log: $(A1_PNR_DIR)/edited.def flow/revision_hold.tcl
+	$(call run_layout,revision_hold,shift_hold_run,REVISION_EDITED_DEF=$< REVISION_NET_PATTERN='a1_blocked*' \
+	  PNR_SHIFT_SDC=flow/$(DESIGN_NAME)_1500_shift.sdc,$(A1_PNR_DIR))
+	@grep -E "^(worst shift hold|shift hold)" $(A1_PNR_DIR)/shift_hold_run.log
+	@if [ "$$(tail -1 $(A1_PNR_DIR)/shift_hold_run.log)" = "shift hold: pass" ]; then cp $(A1_PNR_DIR)/shift_hold_run.log $@; \
+	else echo "shift hold misses at a splice ($(A1_PNR_DIR)/shift_hold_run.log)"; exit 1; fi
+
+$(eval $(call stamp,a1_route,$(A1_PNR_DIR)/edited.def $(A1_PNR_DIR)/shift_hold.log flow/revision.tcl,$(LAYOUT_TOOL) $(PNR_THREADS) $(A1_ROUTE_SETTINGS),$(A1_PNR_DIR)/stamps))
+
+$(A1_PNR_DIR)/routed.def: $(A1_PNR_DIR)/stamps/a1_route.sum
+	$(call run_layout,revision,revision_route,$(A1_ROUTE_SETTINGS) $(A1_REVISION_SETTINGS) REVISION_ROUTED_DEF=$@ \
+	  REVISION_DRC_REPORT=$(A1_PNR_DIR)/revision_drc.rpt,$(A1_PNR_DIR))
+	@grep -E "^held|GRT-9038" $(A1_PNR_DIR)/revision_route.log
+	@grep -E "DRT-0199" $(A1_PNR_DIR)/revision_route.log | tail -2
+
+$(A1_PNR_DIR)/final.def: $(A1_PNR_DIR)/routed.def scripts/revision_def.py
+	python3 scripts/revision_def.py splice $(A1_PNR_DIR)/cut.def --plan $(A1_PLAN) --edited $(A1_PNR_DIR)/edited.def \
+	  --routed $< --output $@
+
+$(A1_PNR_DIR)/final.odb: $(A1_PNR_DIR)/final.def flow/revision_finish.tcl
+	$(call run_layout,revision_finish,revision_finish,REVISION_FINAL_DEF=$< REVISION_FINAL_ODB=$@ REVISION_FINAL_NETLIST=$(A1_PNR_DIR)/final.v,$(A1_PNR_DIR))
+
+$(A1_PNR_DIR)/final.v: $(A1_PNR_DIR)/final.odb ;
+
+$(A1_PNR_DIR)/final.gds: $(A1_PNR_DIR)/final.def scripts/merge_gds.py
+	MERGE_DEF=$< MERGE_GDS=$@ $(PYTHON_EXE) scripts/merge_gds.py
+
+a1: grade a1-synth $(A1_PNR_DIR)/final.gds $(A1_PNR_DIR)/final.v
+
+.PHONY: a1
+
+# the masks: merged and flat, the held ones must equal A0's drawn masks
+A1_HELD_MASKS = M1 V5 M6 V6 M7 V7 M8 V8 M9
+A1_MASK_DIR = $(A1_DIR)/checks/masks
+
+# $(1): final GDS, $(2): log
+define mask_check
+@mkdir -p $(A1_MASK_DIR)
+@MASK_START=$(A0_DIR)/final.gds MASK_FINAL=$(1) MASK_HELD="$(A1_HELD_MASKS)" MASK_THREADS=$(CHECK_THREADS) \
+  $(PYTHON_EXE) scripts/mask_compare.py > $(2) 2>&1; \
+grep -E "^mask" $(2); \
+case "$$(tail -1 $(2))" in \
+  "mask check: pass") echo "a1-check-masks: PASS" ;; \
+  "mask check: "*" held masks changed") echo "a1-check-masks: FAIL ($(2))"; exit 1 ;; \
+  *) echo "a1-check-masks: stopped without a verdict ($(2))"; exit 2 ;; \
+esac
+endef
+
+a1-check-masks: $(A1_PNR_DIR)/final.gds
+	$(call mask_check,$<,$(A1_MASK_DIR)/masks.log)
+
+# a copy of the revision's GDS with one rectangle more on M1: must fail
+a1-check-masks-fault: $(A1_PNR_DIR)/final.gds
+	@mkdir -p $(A1_MASK_DIR)
+	@$(PYTHON_EXE) tests/cases/add_m1_shape.py $< $(A1_MASK_DIR)/m1_shape.gds
+	$(call mask_check,$(A1_MASK_DIR)/m1_shape.gds,$(A1_MASK_DIR)/masks_fault.log)
+
+# the project's checks at the level: scan through the chains with the used spares on them, reset from
+# an unknown state, the targets of the routed layout and the floorplan, each reading the list of used spares
+A1_CHAIN_SPREAD = $(shell echo $$((1 + $$(grep -c 'register' $(A1_SPARES) 2>/dev/null || echo 0))))
+
+a1-check-scan: a1
+	$(A1_MAKE) SCAN_TRACE_FLAGS="--spares-used $(A1_SPARES)" check-scan
+
+a1-check-reset-x: a1
+	$(A1_MAKE) check-reset-x
+
+# the starting utilization is the speed grade's synthesis, which the revision lays out
+a1-check-targets: a1
+	$(A1_MAKE) NETLIST=$(GRADE_DIR)/synth/$(DESIGN_NAME).v a1-targets-run
+
+a1-targets-run:
+	$(call targets_check,$(TARGETS_DIR),,$(A1_PNR_DIR)/final.def)
+
+a1-check-floorplan: export SPARES_USED = $(A1_SPARES)
+a1-check-floorplan: a1
+	$(call floorplan_check,$(A1_PNR_DIR)/final.def,$(A1_DIR)/checks/floorplan,)
+
+a1-check-floorplan: CHAIN_SPREAD = $(A1_CHAIN_SPREAD)
+
+a1-checks: a1-check-scan a1-check-reset-x a1-check-targets a1-check-floorplan a1-check-masks
+
+a1-equiv: a1
+	$(A1_MAKE) equiv
+
+a1-views: a1
+	$(A1_MAKE) views
+
+# the layout with the wires of the changed and new nets shown
+a1-picture: a1
+	PICTURE_DEF=$(A1_PNR_DIR)/final.def PICTURE_PNG=$(A1_PNR_DIR)/$(DESIGN_NAME)_1500_a1.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PICTURE_NETS="a1_* $$(grep -E '^(changed|branch)_net' $(A1_PLAN) | cut -d' ' -f2 | tr '\n' ' ')" PICTURE_AREA="$(PICTURE_AREA)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+a1-signoff: a1
+	@status=0; \
+	signoff run $(A1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(A1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) a1-checks || status=1; \
+	$(MAKE) a1-equiv || status=1; \
+	$(MAKE) a1-views || status=1; \
+	exit $$status
+
+.PHONY: a1-check-masks a1-check-masks-fault a1-check-scan a1-check-reset-x a1-check-targets a1-targets-run a1-check-floorplan a1-checks a1-equiv a1-views a1-picture a1-signoff
+
+# timing figures of the signed-off revision at each corner, its new paths and the counters' adder among them
+A1_FIGURES_DIR = $(A1_DIR)/figures
+
+a1-figures:
+	@mkdir -p $(A1_FIGURES_DIR)
+	@for corner in SS TT FF; do \
+	  script=$(A1_SIGNOFF_OUT)/timing/func/$$corner/sta.tcl; \
+	  test -f $$script || { echo "no sign-off timing run at $$corner ($$script)"; exit 1; }; \
+	  FIGURES_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$script | tr -d '"')" \
+	  FIGURES_ODB=$(A1_SIGNOFF_OUT)/layout/final.odb FIGURES_SPEF=$(A1_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  FIGURES_SDC=$(PNR_SDC_1500) FIGURES_CORNER=$$corner FIGURES_PATHS=100 FIGURES_THREADS=$(CHECK_THREADS) \
+	  FIGURES_DECISION='g_lane*.u_lane.decision6*' FIGURES_LOOKUP='g_lane*.u_lane.*' \
+	  FIGURES_REVISION='a1_blocked*' FIGURES_REVISION_STROBE=a1_status_clear_n_buffered \
+	  FIGURES_REVISION_SELECT=a1_status_select_n_buffered FIGURES_REVISION_ADDER='u_regs.g_count*.g_counter.value*' \
+	  FIGURES_TSV=$(A1_FIGURES_DIR)/spread_$$corner.tsv \
+	  openroad -no_init -exit scripts/timing_figures.tcl > $(A1_FIGURES_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(A1_FIGURES_DIR)/$$corner.log; exit 1; }; \
+	  grep -E "^(corner|insertion|decision|sram|revision|worst)" $(A1_FIGURES_DIR)/$$corner.log; \
+	done
+
+.PHONY: a1-figures
+
+# continuous integration: the function checks on the revision's sources, and the stage on the speed grade's
+# rebuilt layout with the layout checks, the frozen base layers, pins and held masks among them; the layout
+# run waits for the low-power part's, since two routing checks side by side can run out of memory
+CI_A1_LAYOUT_CHECKS = frozen,placement,macros,grid,routing,slack
+
+ci-a1-source: a1-source
+	signoff run $(A1_SIGNOFF_CONFIG) --only $(CI_ECO_SOURCE_CHECKS) --out $(SIGNOFF_DIR)/ci_a1_source
+
+ci-a1-layout: ci-lp-layout a1
+	$(MAKE) a1-check-floorplan a1-check-masks a1-equiv
+	signoff run $(A1_SIGNOFF_CONFIG) --early $(A1_PNR_DIR)/final.def --out $(SIGNOFF_DIR)/a1_early
+	signoff run $(A1_SIGNOFF_CONFIG) --only $(CI_A1_LAYOUT_CHECKS) --out $(SIGNOFF_DIR)/ci_a1_layout
+
+.PHONY: ci-a1-source ci-a1-layout

@@ -1,0 +1,135 @@
+set_thread_count $::env(PNR_THREADS)
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(REVISION_START_DEF)
+set block [ord::get_db_block]
+
+# connections of the plan
+set changed {}
+set branches [dict create]
+set plan [open $::env(REVISION_PLAN)]
+while {[gets $plan line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} {
+    continue
+  }
+  set words [split $line]
+  switch [lindex $words 0] {
+    new_net {
+      odb::dbNet_create $block [lindex $words 1]
+    }
+    connect {
+      lassign $words -> inst_name pin net_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "no instance $inst_name"
+      }
+      set iterm [$inst findITerm $pin]
+      set net [$block findNet $net_name]
+      if {$iterm eq "NULL" || $net eq "NULL"} {
+        error "no pin $inst_name/$pin or no net $net_name"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    changed_net {
+      lappend changed [lindex $words 1]
+    }
+    branch_net {
+      dict set branches [lindex $words 1] [lrange $words 2 3]
+    }
+    default {
+      error "unknown plan line: $line"
+    }
+  }
+}
+close $plan
+puts "plan applied: [llength $changed] nets routed anew, [dict size $branches] kept with a branch"
+if {![info exists ::env(REVISION_ROUTED_DEF)]} {
+  write_def $::env(REVISION_EDITED_DEF)
+  exit
+}
+
+# every other wire is held: its shapes become special wiring, which the router neither moves nor rips up
+proc hold_wires {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set count 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr count
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $count
+}
+
+set held_nets 0
+set held_shapes 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {$name in $changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    continue
+  }
+  if {[dict exists $branches $name]} {
+    continue
+  }
+  set shapes [hold_wires $net]
+  if {$shapes} {
+    incr held_nets
+    incr held_shapes $shapes
+  }
+}
+
+# a kept net reaches its new pins through a branch net that starts at its anchor pin; the branch's
+# wires join the net when the routed DEF is written
+dict for {name anchor} $branches {
+  set net [$block findNet $name]
+  lassign $anchor inst_name pin
+  set branch [odb::dbNet_create $block "${name}__branch"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  set anchor_iterm [[$block findInst $inst_name] findITerm $pin]
+  if {[$anchor_iterm getNet] ne $branch} {
+    error "anchor $inst_name/$pin is not on $name"
+  }
+  incr held_shapes [hold_wires $net]
+  incr held_nets
+}
+puts "held: $held_nets nets, $held_shapes shapes"
+
+# the changed and new nets on M2 to M5 only
+set_routing_layers -signal $::env(REVISION_BOTTOM_LAYER)-$::env(REVISION_TOP_LAYER)
+global_route -verbose
+detailed_route -bottom_routing_layer $::env(REVISION_BOTTOM_LAYER) -top_routing_layer $::env(REVISION_TOP_LAYER) \
+  -output_drc $::env(REVISION_DRC_REPORT) -verbose 1
+write_def $::env(REVISION_ROUTED_DEF)
