@@ -109,3 +109,9 @@ $(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(BENCH_TOP) --to
   -nospecify $(foreach model,$(NETLIST_MODELS),-v $(model)) $(2) $(BENCH_FILES) scripts/dump_window.sv $(3) \
   +period_ns=$(CORE_PERIOD_NS) > $(1) 2>&1
 endef
+
+# $(1): log, $(2): design files, $(3): top, $(4): its files and plusargs; a directed run on a netlist that dumps its own window
+define simulate_directed
+$(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(3) --timescale $(BENCH_TIMESCALE) \
+  -nospecify $(foreach model,$(NETLIST_MODELS),-v $(model)) $(2) $(4) +period_ns=$(CORE_PERIOD_NS) > $(1) 2>&1
+endef
