@@ -358,6 +358,12 @@ PEAK_STOP_NS = 21016.7
 # four-DW requests with a PASID prefix and TPH, four to a beat, enable half the macros in a cycle
 PEAK_CLOCKED_SHARE = 0.5
 
+# those requests themselves, back to back, from a directed run that dumps its own window from the first
+# output beat to the last input beat, with the macros as simulated
+PEAK_REQUESTS_TOP = pasid_tph_peak_tb
+PEAK_REQUESTS_FILES = $(filter-out %/niter_pfx_tb.sv,$(BENCH_FILES)) tests/cases/pasid_tph_peak_tb.sv
+PEAK_REQUESTS_BEATS = 400
+
 # the cells at TT, and the macro views of sign-off's power run, whose read data follow the clock
 PEAK_LIBS = $(filter-out %/fakeram_256x64.lib %/fakeram7_256x32.lib,$(call corner_libs,TT)) \
   $(sort $(wildcard $(POWER_SIGNOFF)/power/macro*.lib))
@@ -370,6 +376,16 @@ power-split:
 	  --instance-power $(POWER_DIR)/workload_instances.tsv > $(POWER_DIR)/split.txt \
 	  || { cat $(POWER_DIR)/split.txt; exit 1; }
 	@sed -n '1,/difference/p' $(POWER_DIR)/split.txt; tail -2 $(POWER_DIR)/split.txt
+
+# $(1): window dump, $(2): its scope, $(3): share of the macros clocked, or window, $(4): stem of the log and tables
+define peak_power
+@PEAK_LIBS="$(PEAK_LIBS)" PEAK_ODB=$(POWER_SIGNOFF)/layout/final.odb PEAK_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
+  PEAK_SDC=$(FUNC_SDC) PEAK_VCD=$(1) PEAK_SCOPE=$(2) PEAK_LIMITS=$(POWER_LIMITS) \
+  PEAK_CLOCKED_SHARE=$(3) PEAK_TSV=$(4)_macros.tsv PEAK_INSTANCES=$(4)_instances.tsv \
+  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/peak_power.tcl > $(4)_power.log 2>&1 \
+  || { tail -5 $(4)_power.log; exit 1; }
+@grep -E "^(window|estimate)" $(4)_power.log
+endef
 
 # $(1): instance powers, $(2): stem of the logs and voltage files
 define power_grid
@@ -392,18 +408,29 @@ power-peak: $(LVT_MODELS) $(SLVT_MODELS)
 	@grep -E "^(ERROR|BENCH FAIL|DUMP WINDOW)" $(POWER_DIR)/window.log
 	@if grep -q -E "^(ERROR|BENCH FAIL|DUMP WINDOW FAIL)" $(POWER_DIR)/window.log || ! grep -q "^DUMP WINDOW to" $(POWER_DIR)/window.log; then \
 	  echo "power-peak: the window run failed ($(POWER_DIR)/window.log)"; exit 1; fi
-	@PEAK_LIBS="$(PEAK_LIBS)" PEAK_ODB=$(POWER_SIGNOFF)/layout/final.odb PEAK_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
-	  PEAK_SDC=$(FUNC_SDC) PEAK_VCD=$(POWER_DIR)/window.vcd PEAK_SCOPE=$(BENCH_TOP)/dut PEAK_LIMITS=$(POWER_LIMITS) \
-	  PEAK_CLOCKED_SHARE=$(PEAK_CLOCKED_SHARE) PEAK_TSV=$(POWER_DIR)/peak_macros.tsv PEAK_INSTANCES=$(POWER_DIR)/peak_instances.tsv \
-	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/peak_power.tcl > $(POWER_DIR)/peak_power.log 2>&1 \
-	  || { tail -5 $(POWER_DIR)/peak_power.log; exit 1; }
-	@grep -E "^(window|estimate)" $(POWER_DIR)/peak_power.log
+	@echo "phase of minimum-size TLPs, with the macros at the share clocked in every cycle:"
+	$(call peak_power,$(POWER_DIR)/window.vcd,$(BENCH_TOP)/dut,$(PEAK_CLOCKED_SHARE),$(POWER_DIR)/peak)
+	@$(call simulate_directed,$(POWER_DIR)/requests_window.log,$(POWER_NETLIST),$(PEAK_REQUESTS_TOP),$(PEAK_REQUESTS_FILES) \
+	  +beats=$(PEAK_REQUESTS_BEATS) +dump_file=$(POWER_DIR)/requests_window.vcd)
+	@grep -E "^(ERROR|STIMULUS|DUMP WINDOW|window)" $(POWER_DIR)/requests_window.log
+	@grep -q "^STIMULUS PASS" $(POWER_DIR)/requests_window.log \
+	  || { echo "power-peak: the requests run failed ($(POWER_DIR)/requests_window.log)"; exit 1; }
+	@echo "phase of four-DW requests with a PASID prefix and TPH, with the macros as simulated:"
+	$(call peak_power,$(POWER_DIR)/requests_window.vcd,$(PEAK_REQUESTS_TOP)/dut,window,$(POWER_DIR)/requests)
 	@python3 scripts/power_split.py $(POWER_SIGNOFF) --limits $(POWER_LIMITS) \
 	  --instance-power $(POWER_DIR)/workload_instances.tsv > /dev/null
 	@echo "drop at the workload's power, against sign-off's $$(python3 -c "import json; print(round(json.load(open('$(POWER_SIGNOFF)/report.json'))['figures']['ir_drop_pct'], 3))") %:"
 	$(call power_grid,$(POWER_DIR)/workload_instances.tsv,$(POWER_DIR)/ir_workload)
-	@echo "drop at the peak estimate:"
+	@echo "drop in the phase of minimum-size TLPs:"
 	$(call power_grid,$(POWER_DIR)/peak_instances.tsv,$(POWER_DIR)/ir_peak)
+	@echo "drop in the phase of requests with a PASID prefix and TPH:"
+	$(call power_grid,$(POWER_DIR)/requests_instances.tsv,$(POWER_DIR)/ir_requests)
+	@for stem in peak requests; do \
+	  sed -n "s/^estimate peak total *\([0-9.]*\) mW$$/\1 $$stem/p" $(POWER_DIR)/$${stem}_power.log; \
+	done | sort -g | tail -1 | while read total stem; do \
+	  echo "peak estimate, the higher of the two phases: $$total mW, in the phase of $$(test $$stem = peak && echo minimum-size TLPs || echo requests)"; \
+	  grep -h "^ir " $(POWER_DIR)/ir_$${stem}_VDD.log $(POWER_DIR)/ir_$${stem}_VSS.log; \
+	done
 
 .PHONY: power-split power-peak
 

@@ -8,9 +8,13 @@ foreach file [concat $::env(PEAK_LIBS) $::env(PEAK_ODB) $::env(PEAK_SPEF) $::env
     error "cannot read $file"
   }
 }
+# a share of the macros clocked in every cycle, or "window" for the macros' power as simulated
 set clocked_share 0.5
 if {[info exists ::env(PEAK_CLOCKED_SHARE)]} {
   set clocked_share $::env(PEAK_CLOCKED_SHARE)
+}
+if {$clocked_share ne "window" && ![string is double -strict $clocked_share]} {
+  error "PEAK_CLOCKED_SHARE is $clocked_share, neither a share nor window"
 }
 
 # specification figures per macro cell
@@ -130,8 +134,11 @@ set cells_mw [expr {[dict get $power clock] + [dict get $power sequential] + [di
 
 # macro terms: clock pins of a share of the macros toggled every cycle, the leakage of all of them
 set clock_mw 0.0
+set window_clock_mw 0.0
 set leakage_mw 0.0
 set specification_mw 0.0
+set enabled 0.0
+set clocked 0.0
 set table [open $::env(PEAK_TSV) w]
 puts $table "instance\tcell\twindow_mw\tclock_edges_per_cycle\tce_in_duty\tclock_every_cycle_mw\tleakage_mw"
 set window [dict create]
@@ -139,7 +146,7 @@ foreach inst $macros {
   set name [get_full_name $inst]
   set edges [expr {[lindex [get_property [get_pins $name/clk] activity] 0] * $period_ns * 1e-9}]
   set enable_duty [lindex [get_property [get_pins $name/ce_in] activity] 1]
-  dict set window $name [list [lindex [sta::instance_power $inst [sta::cmd_scene]] 3] $edges $enable_duty]
+  dict set window $name [list [sta::instance_power $inst [sta::cmd_scene]] $edges $enable_duty]
 }
 foreach inst $macros {
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
@@ -155,36 +162,55 @@ foreach inst $macros {
   set clock_mw [expr {$clock_mw + $every_cycle}]
   set leakage_mw [expr {$leakage_mw + $leakage}]
   set specification_mw [expr {$specification_mw + [dict get $figures $cell]}]
-  lassign [dict get $window [get_full_name $inst]] watts edges enable_duty
+  lassign [dict get $window [get_full_name $inst]] simulated edges enable_duty
+  set watts [lindex $simulated 3]
+  set window_clock_mw [expr {$window_clock_mw + ([lindex $simulated 0] + [lindex $simulated 1]) * 1e3}]
+  set enabled [expr {$enabled + $enable_duty}]
+  set clocked [expr {$clocked + $edges / 2.0}]
   puts $table [join [list [get_full_name $inst] $cell [format %.4f [expr {$watts * 1e3}]] [format %.3f $edges] \
     [format %.4f $enable_duty] [format %.4f $every_cycle] [format %.4f $leakage]] \t]
 }
 close $table
 
-set peak_clock_mw [expr {$clocked_share * $clock_mw}]
+if {$clocked_share eq "window"} {
+  set peak_clock_mw $window_clock_mw
+} else {
+  set peak_clock_mw [expr {$clocked_share * $clock_mw}]
+}
 set peak_mw [expr {$cells_mw + $peak_clock_mw + $leakage_mw + $specification_mw}]
 
-# instance powers at the peak, for the grid analysis: each macro takes its share of the clock
+# instance powers at the peak, for the grid analysis: each macro takes its share of the clock, or
+# its own power in the window
 set instances [open $::env(PEAK_INSTANCES) w]
 puts $instances "instance\tpower_w"
 dict for {name watts} $cell_watts {
   puts $instances "$name\t$watts"
 }
 foreach inst $macros {
-  set figure [sta::instance_power $inst [sta::cmd_scene]]
-  set watts [expr {$clocked_share * [lindex $figure 0] + [lindex $figure 2] \
-    + [dict get $figures [get_property $inst ref_name]] * 1e-3}]
+  if {$clocked_share eq "window"} {
+    set figure [lindex [dict get $window [get_full_name $inst]] 0]
+    set clock_w [expr {[lindex $figure 0] + [lindex $figure 1]}]
+  } else {
+    set figure [sta::instance_power $inst [sta::cmd_scene]]
+    set clock_w [expr {$clocked_share * [lindex $figure 0]}]
+  }
+  set watts [expr {$clock_w + [lindex $figure 2] + [dict get $figures [get_property $inst ref_name]] * 1e-3}]
   puts $instances "[string map {\\ {}} [get_full_name $inst]]\t$watts"
 }
 close $instances
 
 puts [format "window: macros' Liberty power as simulated %.3f mW, beside the standard cells" $window_macro_mw]
+puts [format "window: chip enables high in %.2f macros a cycle, clocks in %.2f, of %d" $enabled $clocked [llength $macros]]
 puts [format "estimate standard cells, clock tree and gates  %9.3f mW" [dict get $power clock]]
 puts [format "estimate standard cells, sequential            %9.3f mW" [dict get $power sequential]]
 puts [format "estimate standard cells, combinational         %9.3f mW" [dict get $power combinational]]
 puts [format "estimate standard cells                        %9.3f mW" $cells_mw]
-puts [format "estimate macro clock pins, %2d of %2d clocked      %9.3f mW" \
-  [expr {round($clocked_share * [llength $macros])}] [llength $macros] $peak_clock_mw]
+if {$clocked_share eq "window"} {
+  puts [format "estimate macro clock and other pins, simulated   %9.3f mW" $peak_clock_mw]
+} else {
+  puts [format "estimate macro clock pins, %2d of %2d clocked      %9.3f mW" \
+    [expr {round($clocked_share * [llength $macros])}] [llength $macros] $peak_clock_mw]
+}
 puts [format "estimate macro leakage, %2d macros                %9.3f mW" [llength $macros] $leakage_mw]
 puts [format "estimate specification macro figures            %9.3f mW" $specification_mw]
 puts [format "estimate peak total                             %9.3f mW" $peak_mw]
