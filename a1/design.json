@@ -1,0 +1,97 @@
+{
+  "top": "niter_pfx",
+  "files": [
+    "build/a1/src/rtl/niter_pfx_pkg.sv",
+    "build/a1/src/rtl/pfx_sync.sv",
+    "build/a1/src/rtl/pfx_reset_sync.sv",
+    "build/a1/src/rtl/pfx_clock_gate.sv",
+    "build/a1/src/rtl/pfx_sram_256x64.sv",
+    "build/a1/src/rtl/pfx_sram_256x32.sv",
+    "build/a1/src/rtl/pfx_beat_register.sv",
+    "build/a1/src/rtl/pfx_apb.sv",
+    "build/a1/src/rtl/pfx_regs.sv",
+    "build/a1/src/rtl/pfx_table_engine.sv",
+    "build/a1/src/rtl/pfx_walk.sv",
+    "build/a1/src/rtl/pfx_parse.sv",
+    "build/a1/src/rtl/pfx_lane.sv",
+    "build/a1/src/rtl/pfx_inplace.sv",
+    "build/a1/src/rtl/pfx_offset.sv",
+    "build/a1/src/rtl/pfx_pack.sv",
+    "build/a1/src/rtl/pfx_egress_buffer.sv",
+    "build/a1/src/rtl/pfx_edit.sv",
+    "build/a1/src/rtl/pfx_credit.sv",
+    "build/a1/src/rtl/niter_pfx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.666,
+      "target_ns": 0.666
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "niter_pfx_tb",
+    "files": [
+      "build/a1/src/tb/macros/fakeram_256x64.sv",
+      "build/a1/src/tb/macros/fakeram7_256x32.sv",
+      "build/a1/src/model/niter_pfx_model.sv",
+      "build/a1/src/tb/niter_pfx_tb_pkg.sv",
+      "build/a1/src/tb/niter_pfx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +period_ns=0.666",
+      "+test=review +period_ns=0.666",
+      "+test=next_beat +period_ns=0.666",
+      "+test=cases +period_ns=0.666",
+      "+test=registers +period_ns=0.666",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.666",
+      "+test=random +seed=1 +period_ns=0.666",
+      "+test=random +seed=2 +period_ns=0.666",
+      "+test=permissions +period_ns=0.666",
+      "+test=status +period_ns=0.666"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/a1/src/model/niter_pfx_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/niter_pfx_1500_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
