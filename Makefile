@@ -213,20 +213,27 @@ SCAN_NETLIST ?= $(PNR_DIR)/final.v
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_CHAIN_COUNT := $(shell python3 -c "print(sum(int(count) for count in '$(SCAN_CHAINS)'.split()))")
 
+# a level's own options of the trace, such as the list of the spare cells that a metal-only revision used
+SCAN_TRACE_FLAGS =
+
 # $(1): netlist, $(2): plusargs written, $(3): chain report written
 trace_chains = python3 scripts/scan_trace.py $(1) --top $(DESIGN_NAME) --models $(NETLIST_MODELS) $(MACRO_MODELS) \
-  --chains $(SCAN_CHAIN_COUNT) --scan-in $(SCAN_IN) --scan-out $(SCAN_OUT) --plusargs $(2) --report $(3)
+  --chains $(SCAN_CHAIN_COUNT) --scan-in $(SCAN_IN) --scan-out $(SCAN_OUT) --plusargs $(2) --report $(3) $(SCAN_TRACE_FLAGS)
 
-# $(1): netlist, $(2): folder, $(3): plusargs of the expected lengths, traced from the netlist when empty
+# $(1): netlist, $(2): folder, $(3): plusargs of the expected lengths, traced from the netlist when empty,
+# $(4): a line of the trace that the verdict of failure needs, for a bad input
 define scan_check
 @mkdir -p $(2)
 @status=0; \
-$(call trace_chains,$(1),$(2)/traced.txt,$(2)/chains.txt) || status=1; \
+$(call trace_chains,$(1),$(2)/traced.txt,$(2)/chains.txt) > $(2)/trace.log || status=1; \
+cat $(2)/trace.log; \
 $(call simulate_check,$(2)/shift.log,scan_shift_tb,$(NETLIST_MODELS),$(MACRO_MODELS) $(1) scripts/scan_shift_tb.sv -f $(or $(3),$(2)/traced.txt)); \
 grep -E "^chain [0-9]+: (FAIL|cycle)" $(2)/shift.log | head -40; \
 tail -1 $(2)/shift.log; \
 $(call log_passed,$(2)/shift.log,SCAN SHIFT PASS) || status=1; \
-if [ $$status -eq 0 ]; then echo "check-scan: PASS"; else echo "check-scan: FAIL ($(1), logs in $(2))"; exit 1; fi
+if [ $$status -eq 0 ]; then echo "check-scan: PASS"; \
+elif [ -z "$(4)" ] || grep -q "$(4)" $(2)/trace.log; then echo "check-scan: FAIL ($(1), logs in $(2))"; exit 1; \
+else echo "check-scan: failed, but not with '$(4)'"; exit 1; fi
 endef
 
 check-scan: $(SCAN_NETLIST) $(LVT_MODELS) $(SLVT_MODELS)
@@ -328,7 +335,10 @@ checks: check-scan check-reset-x check-targets check-floorplan
 # each check, given its bad input, must reach its own verdict of failure; a crash before it does not count
 CHECK_FAULTS = check-scan-fault:check-scan check-reset-x-fault:check-reset-x check-targets-fault:check-targets check-floorplan-fault:check-floorplan \
   eco-check-wires-fault:eco-check-wires check-released-fault:check-released check-released-grade-fault:check-released check-released-lp-fault:check-released \
-  grade-check-scan-spare-fault:check-scan lp-check-scan-spare-fault:check-scan lp-check-gate-fault:gate-assertion
+  grade-check-scan-spare-fault:check-scan lp-check-scan-spare-fault:check-scan lp-check-gate-fault:gate-assertion \
+  a1-check-scan-spare-bypass-fault:check-scan a1-check-scan-spare-unlisted-fault:check-scan a1-check-scan-spare-tied-fault:check-scan \
+  a1-check-floorplan-spare-bypass-fault:check-floorplan a1-check-floorplan-spare-unlisted-fault:check-floorplan \
+  a1-check-floorplan-spare-tied-fault:check-floorplan a1-check-masks-fault:a1-check-masks
 
 check-faults:
 	@mkdir -p $(CHECKS_DIR)

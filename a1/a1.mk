@@ -92,7 +92,7 @@ $(A1_PNR_DIR)/routed.def: $(A1_PNR_DIR)/stamps/a1_route.sum
 
 $(A1_PNR_DIR)/final.def: $(A1_PNR_DIR)/routed.def scripts/revision_def.py
 	python3 scripts/revision_def.py splice $(A1_PNR_DIR)/cut.def --plan $(A1_PLAN) --edited $(A1_PNR_DIR)/edited.def \
-	  --routed $< --output $@
+	  --routed $< --output $@ --start $(A0_DIR)/final.def --lengths $(A1_PNR_DIR)/revision_wires.tsv
 
 $(A1_PNR_DIR)/final.odb: $(A1_PNR_DIR)/final.def flow/revision_finish.tcl
 	$(call run_layout,revision_finish,revision_finish,REVISION_FINAL_DEF=$< REVISION_FINAL_ODB=$@ REVISION_FINAL_NETLIST=$(A1_PNR_DIR)/final.v,$(A1_PNR_DIR))
@@ -134,10 +134,18 @@ a1-check-masks-fault: $(A1_PNR_DIR)/final.gds
 
 # the project's checks at the level: scan through the chains with the used spares on them, reset from
 # an unknown state, the targets of the routed layout and the floorplan, each reading the list of used spares
-A1_CHAIN_SPREAD = $(shell echo $$((1 + $$(grep -c 'register' $(A1_SPARES) 2>/dev/null || echo 0))))
+A1_CHECKS_DIR = $(A1_DIR)/checks
+A1_MACRO_MODELS := $(addprefix $(A1_SOURCE)/,$(MACRO_MODELS))
 
-a1-check-scan: a1
-	$(A1_MAKE) SCAN_TRACE_FLAGS="--spares-used $(A1_SPARES)" check-scan
+# the used spare flip-flops join chains of their own clock leaves, so chains may grow by up to their number
+A1_CHAIN_SPREAD = $(shell awk -F'\t' 'NR > 1 && $$3 ~ /^SDFH/ {count++} END {print count + 1}' $(A1_SPARES))
+
+# the scan and floorplan checks run in this make, as at the ECO level: a make with PNR_DIR on the revision's
+# folder takes the layout stages' rules for its final database and would lay out the revision's synthesis
+a1-check-scan: private MACRO_MODELS = $(A1_MACRO_MODELS)
+a1-check-scan: private SCAN_TRACE_FLAGS = --spares-used $(A1_SPARES)
+a1-check-scan: a1 $(LVT_MODELS) $(SLVT_MODELS)
+	$(call scan_check,$(A1_PNR_DIR)/final.v,$(A1_CHECKS_DIR)/scan,)
 
 a1-check-reset-x: a1
 	$(A1_MAKE) check-reset-x
@@ -149,11 +157,56 @@ a1-check-targets: a1
 a1-targets-run:
 	$(call targets_check,$(TARGETS_DIR),,$(A1_PNR_DIR)/final.def)
 
-a1-check-floorplan: export SPARES_USED = $(A1_SPARES)
+# the synthesized area of the utilization line is the speed grade's, which the revision keeps
+a1-check-floorplan: private export SPARES_USED = $(A1_SPARES)
+a1-check-floorplan: private export PNR_NETLIST = $(GRADE_DIR)/synth/$(DESIGN_NAME).v
+a1-check-floorplan: private CHAIN_SPREAD = $(A1_CHAIN_SPREAD)
 a1-check-floorplan: a1
-	$(call floorplan_check,$(A1_PNR_DIR)/final.def,$(A1_DIR)/checks/floorplan,)
+	$(call floorplan_check,$(A1_PNR_DIR)/final.def,$(A1_CHECKS_DIR)/floorplan,)
 
-a1-check-floorplan: CHAIN_SPREAD = $(A1_CHAIN_SPREAD)
+# copies of the revision in which a chain goes around the first used spare flip-flop, the list leaves it
+# out, or its scan enable is back on its group's tie: each check must fail on each with its own line
+A1_SPARE_FAULT_DIR = $(A1_CHECKS_DIR)/spare_fault
+A1_SCAN_SPARE_FAULTS = $(foreach fault,bypass unlisted tied,a1-check-scan-spare-$(fault)-fault)
+A1_FLOORPLAN_SPARE_FAULTS = $(foreach fault,bypass unlisted tied,a1-check-floorplan-spare-$(fault)-fault)
+
+$(A1_SCAN_SPARE_FAULTS): private MACRO_MODELS = $(A1_MACRO_MODELS)
+$(A1_SCAN_SPARE_FAULTS): private SCAN_TRACE_FLAGS = --spares-used $(A1_SPARES)
+a1-check-scan-spare-unlisted-fault: private SCAN_TRACE_FLAGS = --spares-used $(A1_SPARE_FAULT_DIR)/scan_unlisted/spares_used.tsv
+$(A1_FLOORPLAN_SPARE_FAULTS): private export SPARES_USED = $(A1_SPARES)
+a1-check-floorplan-spare-unlisted-fault: private export SPARES_USED = $(A1_SPARE_FAULT_DIR)/floorplan_unlisted/spares_used.tsv
+$(A1_FLOORPLAN_SPARE_FAULTS): private export PNR_NETLIST = $(GRADE_DIR)/synth/$(DESIGN_NAME).v
+$(A1_FLOORPLAN_SPARE_FAULTS): private CHAIN_SPREAD = $(A1_CHAIN_SPREAD)
+
+a1-check-scan-spare-bypass-fault: a1 $(LVT_MODELS) $(SLVT_MODELS)
+	@mkdir -p $(A1_SPARE_FAULT_DIR)/scan_bypass
+	@python3 tests/cases/spare_fault.py bypass $(A1_SPARES) $(A1_PNR_DIR)/final.v $(A1_SPARE_FAULT_DIR)/scan_bypass/bypassed.v
+	$(call scan_check,$(A1_SPARE_FAULT_DIR)/scan_bypass/bypassed.v,$(A1_SPARE_FAULT_DIR)/scan_bypass,,used spare on no chain)
+
+a1-check-scan-spare-unlisted-fault: a1 $(LVT_MODELS) $(SLVT_MODELS)
+	@mkdir -p $(A1_SPARE_FAULT_DIR)/scan_unlisted
+	@python3 tests/cases/spare_fault.py unlist $(A1_SPARES) $(A1_SPARE_FAULT_DIR)/scan_unlisted/spares_used.tsv
+	$(call scan_check,$(A1_PNR_DIR)/final.v,$(A1_SPARE_FAULT_DIR)/scan_unlisted,,unused spare on chain)
+
+a1-check-scan-spare-tied-fault: a1 $(LVT_MODELS) $(SLVT_MODELS)
+	@mkdir -p $(A1_SPARE_FAULT_DIR)/scan_tied
+	@python3 tests/cases/spare_fault.py tie $(A1_SPARES) $(A1_PNR_DIR)/final.v $(A1_SPARE_FAULT_DIR)/scan_tied/tied.v
+	$(call scan_check,$(A1_SPARE_FAULT_DIR)/scan_tied/tied.v,$(A1_SPARE_FAULT_DIR)/scan_tied,,used spare with its scan enable tied low)
+
+a1-check-floorplan-spare-bypass-fault: a1
+	@mkdir -p $(A1_SPARE_FAULT_DIR)/floorplan_bypass
+	@python3 tests/cases/spare_fault.py bypass $(A1_SPARES) $(A1_PNR_DIR)/final.def $(A1_SPARE_FAULT_DIR)/floorplan_bypass/bypassed.def
+	$(call floorplan_check,$(A1_SPARE_FAULT_DIR)/floorplan_bypass/bypassed.def,$(A1_SPARE_FAULT_DIR)/floorplan_bypass,used spare .* is in no chain)
+
+a1-check-floorplan-spare-unlisted-fault: a1
+	@mkdir -p $(A1_SPARE_FAULT_DIR)/floorplan_unlisted
+	@python3 tests/cases/spare_fault.py unlist $(A1_SPARES) $(A1_SPARE_FAULT_DIR)/floorplan_unlisted/spares_used.tsv
+	$(call floorplan_check,$(A1_PNR_DIR)/final.def,$(A1_SPARE_FAULT_DIR)/floorplan_unlisted,chain .* passes the unused spare)
+
+a1-check-floorplan-spare-tied-fault: a1
+	@mkdir -p $(A1_SPARE_FAULT_DIR)/floorplan_tied
+	@python3 tests/cases/spare_fault.py tie $(A1_SPARES) $(A1_PNR_DIR)/final.def $(A1_SPARE_FAULT_DIR)/floorplan_tied/tied.def
+	$(call floorplan_check,$(A1_SPARE_FAULT_DIR)/floorplan_tied/tied.def,$(A1_SPARE_FAULT_DIR)/floorplan_tied,scan enable of the used spare .* is tied low)
 
 a1-checks: a1-check-scan a1-check-reset-x a1-check-targets a1-check-floorplan a1-check-masks
 
@@ -177,6 +230,7 @@ a1-signoff: a1
 	$(MAKE) a1-views || status=1; \
 	exit $$status
 
+.PHONY: $(A1_SCAN_SPARE_FAULTS) $(A1_FLOORPLAN_SPARE_FAULTS)
 .PHONY: a1-check-masks a1-check-masks-fault a1-check-scan a1-check-reset-x a1-check-targets a1-targets-run a1-check-floorplan a1-checks a1-equiv a1-views a1-picture a1-signoff
 
 # timing figures of the signed-off revision at each corner, its new paths and the counters' adder among them

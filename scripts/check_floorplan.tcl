@@ -403,14 +403,96 @@ proc first_stage {inst clock} {
   return 0
 }
 
-# spare flip-flops have their scan inputs tied low and belong to no chain
+# used spares, from the list that a metal-only revision writes
+set used_spares {}
+set spare_list ""
+if {[info exists ::env(SPARES_USED)]} {
+  set spare_list $::env(SPARES_USED)
+}
+if {$spare_list ne ""} {
+  if {[catch {open $spare_list} channel]} {
+    fail "spare list $spare_list cannot be read"
+    set lines {}
+  } else {
+    set lines [split [string map {\r {}} [read $channel]] \n]
+    close $channel
+    if {[lindex $lines 0] ne "group\tinstance\tcell\tfunction"} {
+      fail "spare list $spare_list does not begin with the header line group instance cell function"
+      set lines {}
+    }
+  }
+  set listed {}
+  set used_cells 0
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set fields [lmap field [split $line \t] {string trim $field}]
+    lassign $fields group name cell function
+    if {[llength $fields] != 4 || "" in $fields} {
+      fail "spare list $spare_list line $number does not hold four tab-separated fields"
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$name in $listed} {
+      fail "spare list $spare_list line $number names $name again"
+    } elseif {$inst eq "NULL"} {
+      fail "spare list $spare_list line $number names $name, which is not in the design"
+    } elseif {![regexp {^spare_(.+)_(\d+)$} $name -> spare_group]} {
+      fail "spare list $spare_list line $number names $name, which is not a spare cell"
+    } elseif {$spare_group ne $group} {
+      fail "spare list $spare_list line $number names $name, which is not in group $group"
+    } elseif {[[$inst getMaster] getName] ne $cell} {
+      fail "spare list $spare_list line $number names $name as $cell, but it is [[$inst getMaster] getName]"
+    } else {
+      incr used_cells
+      if {[string match SDFH* $cell]} {
+        dict set used_spares $inst 0
+      }
+    }
+    lappend listed $name
+  }
+  puts "spare list: $used_cells cells, [dict size $used_spares] of them flip-flops"
+}
+
+# the net behind a scan enable pin through repeaters, and whether they invert it
+proc enable_source {inst} {
+  set net [[$inst findITerm SE] getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 100 && $net ne "NULL" && $net ne $::enable} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver] || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    if {[regexp {^(INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list $net [expr {$inversions % 2}]]
+}
+
+proc tied_low {inst} {
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && ![string match *dbBTerm* $driver] && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# unused spare flip-flops have their scan inputs tied low and belong to no chain, used ones join the chains
 set scan_flops {}
 set plain_flops 0
 set spare_flops 0
+set unused_spares {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]] && ![dict exists $used_spares $inst]} {
     incr spare_flops
+    dict set unused_spares $inst 0
   } elseif {[string match SDFH* $master]} {
     dict set scan_flops $inst 0
   } elseif {[regexp {^DFFH} $master] && [register_name $inst] ni $::env(SYNC_REGISTERS)} {
@@ -436,6 +518,12 @@ foreach clock $::env(SCAN_CLOCKS) count $::env(SCAN_CHAINS) {
         break
       }
       set inst [lindex $next 0]
+      if {[dict exists $unused_spares $inst] && ![dict get $unused_spares $inst]} {
+        fail "chain $chain passes the unused spare [$inst getName]"
+        dict set unused_spares $inst 1
+        set net [[$inst findITerm QN] getNet]
+        continue
+      }
       if {![dict exists $scan_flops $inst] || [dict get $scan_flops $inst]} {
         fail "chain $chain passes [$inst getName] twice or through a plain cell"
         break
@@ -465,7 +553,11 @@ foreach clock $::env(SCAN_CLOCKS) count $::env(SCAN_CHAINS) {
 }
 set unchained 0
 dict for {inst used} $scan_flops {
-  if {!$used} {
+  if {[dict exists $used_spares $inst]} {
+    if {!$used} {
+      fail "used spare [$inst getName] is in no chain"
+    }
+  } elseif {!$used} {
     incr unchained
   }
 }
@@ -477,21 +569,26 @@ if {$spare_flops} {
 }
 set enable [$block findNet $::env(SCAN_ENABLE)]
 foreach inst [dict keys $scan_flops] {
-  set net [[$inst findITerm SE] getNet]
-  set inversions 0
-  for {set depth 0} {$depth < 100 && $net ne "NULL" && $net ne $enable} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "" || [string match *dbBTerm* $driver] || ![is_repeater [$driver getInst]]} {
-      break
-    }
-    if {[regexp {^(INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-      incr inversions
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+  if {[dict exists $used_spares $inst]} {
+    continue
   }
-  if {$net ne $enable || $inversions % 2} {
+  lassign [enable_source $inst] net inverted
+  if {$net ne $enable || $inverted} {
     fail "scan enable of [$inst getName] does not come from $::env(SCAN_ENABLE) in its own polarity"
     break
+  }
+}
+foreach inst [dict keys $used_spares] {
+  lassign [enable_source $inst] net inverted
+  if {[tied_low $inst]} {
+    fail "scan enable of the used spare [$inst getName] is tied low"
+  } elseif {$net ne $enable || $inverted} {
+    fail "scan enable of the used spare [$inst getName] does not come from $::env(SCAN_ENABLE) in its own polarity"
+  }
+}
+foreach inst [dict keys $unused_spares] {
+  if {![tied_low $inst]} {
+    fail "scan enable of the unused spare [$inst getName] is not tied low"
   }
 }
 

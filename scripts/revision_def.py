@@ -210,6 +210,31 @@ def splice(args):
         file.write(header + f"NETS {len(out)} ;\n" + "".join(out) + footer)
     print(f"spliced: {replaced} nets changed, {added} added, {len(out)} nets")
 
+    # wire length of each changed and new net, before and after, by layer
+    if args.lengths:
+        _, start_entries, _ = split_sections(open(args.start).read())
+        start = {unescape(entry_name(entry)): entry for entry in start_entries}
+        units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", source_text, re.M).group(1))
+        final = {unescape(entry_name(entry)): entry for entry in out}
+        with open(args.lengths, "w") as file:
+            file.write("net\tkind\tbefore_um\tafter_um\tafter_by_layer\n")
+            for name in sorted(changed | set(branches) | (set(edited) - source_names)):
+                kind = "kept with a branch" if name in branches else ("changed" if name in changed else "new")
+                before = wire_length(start[name], units) if name in start else {}
+                after = wire_length(final[name], units)
+                layers = " ".join(f"{layer}:{length:.1f}" for layer, length in sorted(after.items()))
+                file.write(f"{name}\t{kind}\t{sum(before.values()):.1f}\t{sum(after.values()):.1f}\t{layers}\n")
+
+
+def wire_length(entry, units):
+    lengths = {}
+    for statement in entry_parts(entry)[1]:
+        geometry = statement_geometry(statement)
+        if geometry[0] == "wire":
+            (x1, y1), (x2, y2) = geometry[2], geometry[3]
+            lengths[geometry[1]] = lengths.get(geometry[1], 0.0) + (abs(x2 - x1) + abs(y2 - y1)) / units
+    return lengths
+
 
 def changed_entry(name, edited, routed, branches, source_entry):
     if name not in edited:
@@ -260,6 +285,8 @@ def main():
     splice_parser.add_argument("--edited", required=True)
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--output", required=True)
+    splice_parser.add_argument("--start", help="the routed DEF before the revision, for the lengths")
+    splice_parser.add_argument("--lengths", help="table of the changed and new nets' wire lengths")
     args = parser.parse_args()
     cut(args) if args.command == "cut" else splice(args)
 
