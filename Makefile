@@ -139,7 +139,7 @@ PICTURE_RESOLUTION ?= 0.25
 
 picture: $(PNR_DIR)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=$(PNR_DIR)/$(DESIGN_NAME).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-	  PICTURE_NETS="$(PICTURE_NETS)" PICTURE_AREA="$(PICTURE_AREA)" \
+	  PICTURE_AREA="$(PICTURE_AREA)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 floorplan: $(PNR_DIR)/floorplan.odb

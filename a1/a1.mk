@@ -216,11 +216,11 @@ a1-equiv: a1
 a1-views: a1
 	$(A1_MAKE) views
 
-# the layout with the wires of the changed and new nets shown
+# the layout with the wires of the changed and new nets alone
 a1-picture: a1
-	PICTURE_DEF=$(A1_PNR_DIR)/final.def PICTURE_PNG=$(A1_PNR_DIR)/$(DESIGN_NAME)_1500_a1.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-	  PICTURE_NETS="a1_* $$(grep -E '^(changed|branch)_net' $(A1_PLAN) | cut -d' ' -f2 | tr '\n' ' ')" PICTURE_AREA="$(PICTURE_AREA)" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	python3 scripts/revision_def.py picture $(A1_PNR_DIR)/final.def --plan $(A1_PLAN) --output $(A1_PNR_DIR)/changed_wires.def
+	PICTURE_DEF=$(A1_PNR_DIR)/changed_wires.def PICTURE_PNG=$(A1_PNR_DIR)/$(DESIGN_NAME)_1500_a1.png \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 a1-signoff: a1
 	@status=0; \

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # connections of the plan
 set changed {}
 set branches [dict create]
+set new_pins [dict create]
 set plan [open $::env(REVISION_PLAN)]
 while {[gets $plan line] >= 0} {
   if {[string match "#*" $line] || $line eq ""} {
@@ -33,6 +34,7 @@ while {[gets $plan line] >= 0} {
         $iterm disconnect
       }
       $iterm connect $net
+      dict lappend new_pins $net_name $iterm
     }
     changed_net {
       lappend changed [lindex $words 1]
@@ -53,7 +55,7 @@ if {![info exists ::env(REVISION_ROUTED_DEF)]} {
 }
 
 # every other wire is held: its shapes become special wiring, which the router neither moves nor rips up
-proc hold_wires {net} {
+proc hold_wires {net {special 1}} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return 0
@@ -81,7 +83,9 @@ proc hold_wires {net} {
     }
   }
   odb::dbWire_destroy $wire
-  $net setSpecial
+  if {$special} {
+    $net setSpecial
+  }
   return $count
 }
 
@@ -108,21 +112,26 @@ foreach net [$block getNets] {
   }
 }
 
-# a kept net reaches its new pins through a branch net that starts at its anchor pin; the branch's
-# wires join the net when the routed DEF is written
+# a kept net holds its wires as its own special wiring and keeps only its anchor and its new pins, so that
+# the router draws a branch from the anchor beside the held wires; the branch joins the net's wires when the
+# revision's DEF is spliced
 dict for {name anchor} $branches {
   set net [$block findNet $name]
   lassign $anchor inst_name pin
-  set branch [odb::dbNet_create $block "${name}__branch"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $branch
-  }
   set anchor_iterm [[$block findInst $inst_name] findITerm $pin]
-  if {[$anchor_iterm getNet] ne $branch} {
+  if {[$anchor_iterm getNet] ne $net} {
     error "anchor $inst_name/$pin is not on $name"
   }
-  incr held_shapes [hold_wires $net]
+  if {![dict exists $new_pins $name]} {
+    error "$name has no new pin"
+  }
+  set keep [concat [list $anchor_iterm] [dict get $new_pins $name]]
+  foreach iterm [$net getITerms] {
+    if {$iterm ni $keep} {
+      $iterm disconnect
+    }
+  }
+  incr held_shapes [hold_wires $net 0]
   incr held_nets
 }
 puts "held: $held_nets nets, $held_shapes shapes"

@@ -9,12 +9,6 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Tracks/Pref Tracks/Non\ Pref} {
   lappend hidden -display_option [list $control false]
 }
-# nets to show, such as the wires that a revision changed
-if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
-  foreach pattern $::env(PICTURE_NETS) {
-    select -type Net -name $pattern -highlight 0
-  }
-}
 set area {}
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
   set area [list -area $::env(PICTURE_AREA)]

@@ -3,7 +3,7 @@
 
 cut:    copies the routed DEF and takes off each kept net's wires on M2 to M5 that lead to a pin the net loses
 splice: writes the revision's DEF: the routed DEF with the pins of the edited DEF and, for each changed or new
-        net, the wires that the router drew for it (and for a kept net, its remaining wires and its branch)
+         net, the wires that the router drew for it (and for a kept net, its remaining wires and its branch)
 """
 
 import argparse
@@ -14,7 +14,7 @@ CHANGEABLE = {"M2", "M3", "M4", "M5"}
 
 
 def read_plan(path):
-    changed, branches, removed = set(), {}, []
+    changed, branches, moved = set(), {}, {}
     for line in open(path):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -23,11 +23,13 @@ def read_plan(path):
             changed.add(words[1])
         elif words[0] == "branch_net":
             branches[words[1]] = (words[2], words[3])
-        elif words[0] in ("new_net", "connect"):
+        elif words[0] == "connect":
+            moved[(words[1], words[2])] = words[3]
+        elif words[0] == "new_net":
             pass
         else:
             sys.exit(f"unknown plan line: {line.strip()}")
-    return changed, branches
+    return changed, branches, moved
 
 
 def split_sections(text):
@@ -122,7 +124,7 @@ def changeable(geometry):
 
 
 def cut(args):
-    changed, branches = read_plan(args.plan)
+    changed, branches, moved = read_plan(args.plan)
     places = component_places(open(args.source).read())
     header, entries, footer = split_sections(open(args.source).read())
     out = []
@@ -135,7 +137,10 @@ def cut(args):
         geometry = [statement_geometry(statement) for statement in statements]
         pins = re.findall(r"\( (\S+) (\S+) \)", head)
         anchor = branches[name]
-        lost = [(inst, pin) for inst, pin in pins if (unescape(inst), pin) != anchor]
+        lost = [(inst, pin) for inst, pin in pins if moved.get((unescape(inst), pin), name) != name]
+        if not lost:
+            out.append(entry)
+            continue
         anchor_place = places[anchor[0]]
         removed = set()
         for inst, pin in lost:
@@ -181,7 +186,7 @@ def component_places(text):
 
 
 def splice(args):
-    changed, branches = read_plan(args.plan)
+    changed, branches, _ = read_plan(args.plan)
     source_text = open(args.source).read()
     header, entries, footer = split_sections(source_text)
     _, edited_entries, _ = split_sections(open(args.edited).read())
@@ -244,7 +249,7 @@ def changed_entry(name, edited, routed, branches, source_entry):
     if name in branches:
         # remaining wires from the cut DEF, then the branch
         _, statements = entry_parts(source_entry)
-        branch = routed.get(name + "__branch")
+        branch = routed.get(name)
         if branch is None:
             sys.exit(f"no routed branch of {name}")
         _, branch_statements = entry_parts(branch)
@@ -272,6 +277,21 @@ def add_vias(header, routed_text, needed):
     return header.replace("END VIAS", "\n".join(new) + "\nEND VIAS", 1)
 
 
+def only_changed(args):
+    """a copy of the revision's DEF in which only the changed and new nets keep their wires, for a picture"""
+    changed, branches, moved = read_plan(args.plan)
+    shown = changed | set(branches) | set(moved.values())
+    header, entries, footer = split_sections(open(args.source).read())
+    out = []
+    for entry in entries:
+        name = unescape(entry_name(entry))
+        head, statements = entry_parts(entry)
+        out.append(entry if name in shown else join_entry(head, []))
+    with open(args.output, "w") as file:
+        file.write(header + f"NETS {len(out)} ;\n" + "".join(out) + footer)
+    print(f"wires of {len(shown)} nets kept for the picture")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -287,8 +307,12 @@ def main():
     splice_parser.add_argument("--output", required=True)
     splice_parser.add_argument("--start", help="the routed DEF before the revision, for the lengths")
     splice_parser.add_argument("--lengths", help="table of the changed and new nets' wire lengths")
+    picture_parser = commands.add_parser("picture")
+    picture_parser.add_argument("source")
+    picture_parser.add_argument("--plan", required=True)
+    picture_parser.add_argument("--output", required=True)
     args = parser.parse_args()
-    cut(args) if args.command == "cut" else splice(args)
+    {"cut": cut, "splice": splice, "picture": only_changed}[args.command](args)
 
 
 if __name__ == "__main__":

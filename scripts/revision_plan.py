@@ -280,18 +280,28 @@ def main():
     decode_middle = find_net(status_middle, "address bits 7:4 of STATUS")
     write_decode = find_net(full_write, "a decoded write with every strobe")
 
-    # the reset of the register block: the buffer tree of the core reset synchronizer's inverted output
+    # the register block's run signal (not in reset) is the reset synchronizer's inverted output; every net of
+    # its buffer and inverter tree with an even count of inverters carries it, so a group can tap a leaf near it
     reset_flop = flop_name(netlist, "u_core_reset_sync.stage2")
+    root = output_net(netlist, reset_flop)
     run_nets = []
-    frontier = [output_net(netlist, reset_flop)]
+    frontier = [(root, 0)]
+    seen = set()
     while frontier:
-        net = frontier.pop()
-        run_nets.append(net)
+        net, parity = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if parity == 0 and net != root:
+            run_nets.append(net)
         for name, pin in netlist.loads[net]:
             cell, pins = netlist.instances[name]
-            if base_cell(cell).startswith("BUF"):
-                frontier.append(pins["Y"])
-    say(f"reset tree: {len(run_nets)} nets below {reset_flop}")
+            base = base_cell(cell)
+            if base.startswith("BUF"):
+                frontier.append((pins["Y"], parity))
+            elif base.startswith("INV"):
+                frontier.append((pins["Y"], 1 - parity))
+    say(f"run signal: {len(run_nets)} nets of the tree below {reset_flop}")
 
     upper = {"M6", "M7", "M8", "M9", "VIA5", "VIA6", "VIA7", "VIA8"}
 
@@ -400,25 +410,78 @@ def main():
         changed.add(f"spare_{group}_low")
         return instance
 
-    # the lane group: the STATUS decode and the write-one-to-clear strobe, each with its fan-out buffer
-    select_n = use(lane_group, LANE_NAND[0], "STATUS address, inverted")
+    def place_of(instance):
+        return places[instance]
+
+    # read joins beside the read data register, from the lane group, for the bits whose groups lie farthest from
+    # it: the read value is late, so it must not travel to a far group and back (first sign-off: -313.8 ps)
+    mux_centre = (sum(places[taps[r]["mux"]][0] for r in REASONS) / GROUP_COUNT,
+                  sum(places[taps[r]["mux"]][1] for r in REASONS) / GROUP_COUNT)
+    by_distance = sorted(REASONS, key=lambda r: -distance(groups[assignment[r]], mux_centre))
+    near_join = {}
+    slots = ["ao22_a", "ao22_b", "nor_inverter", "nor_xor"]
+    for reason in by_distance[:len(slots)]:
+        near_join[reason] = slots.pop(0)
+    in_group = [r for r in REASONS if r not in near_join]
+
+    # the lane group: the STATUS select and the write-one-to-clear strobe
+    lane = lane_group
+    select_n = use(lane, LANE_NAND[0], "STATUS address, inverted")
     connect(select_n, "A", decode_low)
     connect(select_n, "B", decode_middle)
     connect(select_n, "Y", "a1_status_select_n")
-    select = use(lane_group, LANE_INV[0], "STATUS address")
+    select = use(lane, LANE_INV[0], "STATUS address")
     connect(select, "A", "a1_status_select_n")
     connect(select, "Y", "a1_status_select")
-    clear_n = use(lane_group, LANE_NAND[1], "STATUS write strobe, inverted")
+    clear_n = use(lane, LANE_NAND[1], "STATUS write strobe, inverted")
     connect(clear_n, "A", write_decode)
     connect(clear_n, "B", "a1_status_select")
     connect(clear_n, "Y", "a1_status_clear_n")
-    select_buffer = use(lane_group, LANE_BUF[0], "STATUS address fan-out")
-    connect(select_buffer, "A", "a1_status_select_n")
-    connect(select_buffer, "Y", "a1_status_select_n_buffered")
-    clear_buffer = use(lane_group, LANE_BUF[1], "STATUS write strobe fan-out")
+    clear_buffer = use(lane, LANE_BUF[0], "STATUS write strobe fan-out")
     connect(clear_buffer, "A", "a1_status_clear_n")
     connect(clear_buffer, "Y", "a1_status_clear_n_buffered")
+    select_buffer = use(lane, LANE_BUF[1], "STATUS address fan-out to the groups that join their read data")
+    connect(select_buffer, "A", "a1_status_select_n")
+    connect(select_buffer, "Y", "a1_status_select_n_buffered")
     changed.update([decode_low, decode_middle, write_decode])
+
+    # the strobe reaches the near groups from the lane group's buffer, and the far ones through a repeater in the
+    # near group nearest them: its buffer, or its XOR2 with one input on the group's tie where the buffer drives
+    # the group's read data back
+    lane_place = groups[lane]
+    hub_radius = 55000
+    near_groups = [g for g in grid_groups if distance(groups[g], lane_place) <= hub_radius]
+    strobe_net = {}
+    hubs = {}
+    for reason in REASONS:
+        group = assignment[reason]
+        if group in near_groups:
+            strobe_net[group] = "a1_status_clear_n_buffered"
+            continue
+        hub = min(near_groups, key=lambda g: distance(groups[g], groups[group]))
+        hubs.setdefault(hub, []).append(group)
+        strobe_net[group] = f"a1_status_clear_n_{hub}"
+    for hub in sorted(hubs):
+        reason = next(r for r in REASONS if assignment[r] == hub)
+        if reason in in_group:
+            repeater = use(hub, XOR, f"STATUS write strobe repeater for {' '.join(hubs[hub])}")
+            connect(repeater, "A", "a1_status_clear_n_buffered")
+            connect(repeater, "B", f"spare_{hub}_low")
+        else:
+            repeater = use(hub, BUF, f"STATUS write strobe repeater for {' '.join(hubs[hub])}")
+            connect(repeater, "A", "a1_status_clear_n_buffered")
+        connect(repeater, "Y", f"a1_status_clear_n_{hub}")
+        say(f"strobe repeater {repeater} in {hub} for {' '.join(hubs[hub])}")
+
+    # a constant one for the XOR2 that inverts a read value beside the register
+    one_needed = "nor_xor" in near_join.values()
+    if one_needed:
+        one = use(lane, LANE_NAND[2], "constant one (both inputs on the group's tie)")
+        connect(one, "A", f"spare_{lane}_low")
+        connect(one, "B", f"spare_{lane}_low")
+        connect(one, "Y", "a1_one")
+    xor_groups = [g for g in sorted(near_groups, key=lambda g: distance(groups[g], mux_centre))
+                  if g not in hubs and any(assignment[r] == g for r in in_group)]
 
     leaves_used = collections.Counter()
     for reason in REASONS:
@@ -441,7 +504,7 @@ def main():
         # next state, held inverted: D = !(run & (event | hold)), hold = blocked & !(clear & data)
         hold_n = use(group, AOI, f"BLOCKED {reason} hold, inverted")
         connect(hold_n, "A1", f"{stem}")
-        connect(hold_n, "A2", "a1_status_clear_n_buffered")
+        connect(hold_n, "A2", strobe_net[group])
         connect(hold_n, "B1", f"{stem}")
         connect(hold_n, "B2", tap["data"])
         connect(hold_n, "Y", f"{stem}_hold_n")
@@ -453,8 +516,8 @@ def main():
         connect(high_event, "A", tap["counts"][2])
         connect(high_event, "B", f"{stem}_hold_n")
         connect(high_event, "Y", f"{stem}_high_event")
-        run_net = min(run_nets, key=lambda net: (not low_wires(net), leaves_used[net] >= 2,
-                                                  distance(places.get(netlist.drivers[net][0], centre), groups[group])))
+        oai = f"spare_{group}_{OAI}"
+        run_net = min(run_nets, key=lambda net: (leaves_used[net] >= 2, distance(places[netlist.drivers[net][0]], places[oai])))
         leaves_used[run_net] += 1
         next_state = use(group, OAI, f"BLOCKED {reason} next state, inverted")
         connect(next_state, "A1", f"{stem}_low_events")
@@ -483,44 +546,112 @@ def main():
             say(f"reason {reason}: {flop} in {group}, scan path {before} -> {flop} -> {after} on {netlist.instances[flop][1]['CLK']}")
 
         # read data: joined ahead of the read data register's load condition
-        blocked_n = use(group, INV_A, f"BLOCKED {reason}, inverted")
-        connect(blocked_n, "A", f"{stem}")
-        connect(blocked_n, "Y", f"{stem}_n")
-        read_term = use(group, NOR_A, f"BLOCKED {reason} read term")
-        connect(read_term, "A", "a1_status_select_n_buffered")
-        connect(read_term, "B", f"{stem}_n")
-        connect(read_term, "Y", f"{stem}_read_term")
-        if tap["polarity"] == "inverted":
-            read_n = use(group, INV_B, f"BLOCKED {reason} read data, inverted")
-            connect(read_n, "A", tap["read_net"])
-            connect(read_n, "Y", f"{stem}_read_n")
-            join = use(group, NOR_B, f"BLOCKED {reason} read join")
-            connect(join, "A", f"{stem}_read_n")
-            connect(join, "B", f"{stem}_read_term")
-            connect(join, "Y", f"{stem}_read")
+        inverted = tap["polarity"] == "inverted"
+        if reason in near_join:
+            slot = near_join[reason]
+            say(f"reason {reason}: read join beside the register ({slot}), {group} sends the bit")
+            if not inverted and slot.startswith("ao22"):
+                # read value | (select & blocked)
+                join = use(lane, 8 if slot == "ao22_a" else 9, f"BLOCKED {reason} read join")
+                connect(join, "A1", tap["read_net"])
+                connect(join, "A2", tap["read_net"])
+                connect(join, "B1", "a1_status_select")
+                connect(join, "B2", f"{stem}")
+                connect(join, "Y", f"{stem}_read")
+            else:
+                blocked_n = use(group, INV_A, f"BLOCKED {reason}, inverted")
+                connect(blocked_n, "A", f"{stem}")
+                connect(blocked_n, "Y", f"{stem}_n")
+                if slot.startswith("ao22"):
+                    # read value held inverted & (!select | !blocked)
+                    join = use(lane, 8 if slot == "ao22_a" else 9, f"BLOCKED {reason} read join")
+                    connect(join, "A1", tap["read_net"])
+                    connect(join, "A2", "a1_status_select_n")
+                    connect(join, "B1", tap["read_net"])
+                    connect(join, "B2", f"{stem}_n")
+                    connect(join, "Y", f"{stem}_read")
+                else:
+                    nor_a, nor_b = (4, 5) if slot == "nor_inverter" else (6, 7)
+                    term = use(lane, nor_a, f"BLOCKED {reason} read term")
+                    connect(term, "A", "a1_status_select_n")
+                    connect(term, "B", f"{stem}_n")
+                    connect(term, "Y", f"{stem}_read_term")
+                    if slot == "nor_inverter":
+                        inverter = use(lane, LANE_INV[1], f"BLOCKED {reason} read data, inverted")
+                    else:
+                        xor_group = xor_groups.pop(0)
+                        inverter = use(xor_group, XOR, f"BLOCKED {reason} read data, inverted (with a constant one)")
+                        connect(inverter, "B", "a1_one")
+                    join = use(lane, nor_b, f"BLOCKED {reason} read join")
+                    if inverted:
+                        # !(read value held inverted, inverted | select & blocked)
+                        connect(inverter, "A", tap["read_net"])
+                        connect(inverter, "Y", f"{stem}_read_inverted")
+                        connect(join, "A", f"{stem}_read_inverted")
+                        connect(join, "B", f"{stem}_read_term")
+                        connect(join, "Y", f"{stem}_read")
+                    else:
+                        # !(!(read value | select & blocked))
+                        connect(join, "A", tap["read_net"])
+                        connect(join, "B", f"{stem}_read_term")
+                        connect(join, "Y", f"{stem}_read_joined_n")
+                        connect(inverter, "A", f"{stem}_read_joined_n")
+                        connect(inverter, "Y", f"{stem}_read")
         else:
-            join = use(group, NOR_B, f"BLOCKED {reason} read join, inverted")
-            connect(join, "A", tap["read_net"])
-            connect(join, "B", f"{stem}_read_term")
-            connect(join, "Y", f"{stem}_read_n")
-            read = use(group, INV_B, f"BLOCKED {reason} read join")
-            connect(read, "A", f"{stem}_read_n")
-            connect(read, "Y", f"{stem}_read")
+            blocked_n = use(group, INV_A, f"BLOCKED {reason}, inverted")
+            connect(blocked_n, "A", f"{stem}")
+            connect(blocked_n, "Y", f"{stem}_n")
+            read_term = use(group, NOR_A, f"BLOCKED {reason} read term")
+            connect(read_term, "A", "a1_status_select_n_buffered")
+            connect(read_term, "B", f"{stem}_n")
+            connect(read_term, "Y", f"{stem}_read_term")
+            if inverted:
+                read_n = use(group, INV_B, f"BLOCKED {reason} read data, inverted")
+                connect(read_n, "A", tap["read_net"])
+                connect(read_n, "Y", f"{stem}_read_n")
+                join = use(group, NOR_B, f"BLOCKED {reason} read join")
+                connect(join, "A", f"{stem}_read_n")
+                connect(join, "B", f"{stem}_read_term")
+            else:
+                join = use(group, NOR_B, f"BLOCKED {reason} read join, inverted")
+                connect(join, "A", tap["read_net"])
+                connect(join, "B", f"{stem}_read_term")
+                connect(join, "Y", f"{stem}_read_joined_n")
+                read = use(group, INV_B, f"BLOCKED {reason} read join")
+                connect(read, "A", f"{stem}_read_joined_n")
+            # the group's buffer drives the joined read data back to the register
+            driver = join if inverted else read
+            connect(driver, "Y", f"{stem}_read_local")
+            back = use(group, BUF, f"BLOCKED {reason} read data driver")
+            connect(back, "A", f"{stem}_read_local")
+            connect(back, "Y", f"{stem}_read")
         connect(tap["mux"], tap["mux_pin"], f"{stem}_read")
         changed.add(tap["read_net"])
 
-    # a changed net on the lower layers alone is routed anew; one with wires above M5 keeps them, loses the
-    # wires on M2 to M5 that lead to a pin it no longer has, and reaches its new pins by a branch routed
-    # from an anchor pin, its driver where it keeps one
+    # a changed net whose wires lie on M2 to M5 alone is routed anew; one with wires above M5 keeps them, less
+    # the wires on M2 to M5 that lead to a pin it loses, and reaches its new pins by a branch from its driver
+    original_pins = {}
+    for name, (cell, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            original_pins.setdefault(net, set()).add((name, pin))
+    final_pins = {net: set(pins) for net, pins in original_pins.items()}
+    for command in commands:
+        _, instance, pin, net = command.split()
+        for other in final_pins.values():
+            other.discard((instance, pin))
+        final_pins.setdefault(net, set()).add((instance, pin))
     branches = {}
     for net in sorted(changed):
         layers = net_layers.get(net, set())
+        lost = original_pins.get(net, set()) - final_pins.get(net, set())
         if low_wires(net):
             say(f"changed net {net}: {' '.join(sorted(layers)) or 'no wires'}, routed anew")
-            continue
-        anchor = netlist.drivers[net]
-        branches[net] = anchor
-        say(f"changed net {net}: {' '.join(sorted(layers))}, kept, with a branch from {anchor[0]}/{anchor[1]}")
+        elif not lost:
+            branches[net] = netlist.drivers[net]
+            say(f"changed net {net}: {' '.join(sorted(layers))}, kept, with a branch from its driver to its new pins")
+        else:
+            branches[net] = netlist.drivers[net]
+            say(f"changed net {net}: {' '.join(sorted(layers))}, kept less the wires to its lost pins, with a branch")
 
     with open(args.tcl, "w") as out:
         out.write("# connections of the metal revision A1, written by scripts/revision_plan.py\n")
@@ -537,6 +668,9 @@ def main():
         out.write("group\tinstance\tcell\tfunction\n")
         for row in spares:
             out.write("\t".join(row) + "\n")
+    twice = [instance for instance, count in collections.Counter(instance for _, instance, _, _ in spares).items() if count > 1]
+    if twice:
+        sys.exit(f"spares used twice: {' '.join(twice)}")
     say(f"spares used: {len(spares)}, new nets: {len(new_nets)}, changed nets: {len(changed)}")
 
     # what stays for a second revision, group by group
