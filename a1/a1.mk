@@ -82,17 +82,37 @@ $(A1_PNR_DIR)/shift_hold.log: $(A1_PNR_DIR)/edited.def flow/revision_hold.tcl
 	@if [ "$$(tail -1 $(A1_PNR_DIR)/shift_hold_run.log)" = "shift hold: pass" ]; then cp $(A1_PNR_DIR)/shift_hold_run.log $@; \
 	else echo "shift hold misses at a splice ($(A1_PNR_DIR)/shift_hold_run.log)"; exit 1; fi
 
-$(eval $(call stamp,a1_route,$(A1_PNR_DIR)/edited.def $(A1_PNR_DIR)/shift_hold.log flow/revision.tcl,$(LAYOUT_TOOL) $(PNR_THREADS) $(A1_ROUTE_SETTINGS),$(A1_PNR_DIR)/stamps))
+# the router's rule check of A0 over the same area, against which each pass's markers are counted
+$(A1_PNR_DIR)/a0_check.rpt: $(A1_PLAN) $(A0_DIR)/final.def flow/revision_check.tcl
+	$(call run_layout,revision_check,a0_check,REVISION_CHECK_DEF=$(A0_DIR)/final.def REVISION_CHECK_REPORT=$@ REVISION_PLAN=$(A1_PLAN),$(A1_PNR_DIR))
 
-$(A1_PNR_DIR)/routed.def: $(A1_PNR_DIR)/stamps/a1_route.sum
-	$(call run_layout,revision,revision_route,$(A1_ROUTE_SETTINGS) $(A1_REVISION_SETTINGS) REVISION_ROUTED_DEF=$@ \
-	  REVISION_DRC_REPORT=$(A1_PNR_DIR)/revision_drc.rpt,$(A1_PNR_DIR))
-	@grep -E "^held|GRT-9038" $(A1_PNR_DIR)/revision_route.log
-	@grep -E "DRT-0199" $(A1_PNR_DIR)/revision_route.log | tail -2
+# the route, then the router's check of the spliced DEF; a marker on a new or changed net becomes a blockage
+# of the next pass, at most A1_ROUTE_PASSES passes, and the stage fails if one is left
+A1_ROUTE_PASSES = 4
 
-$(A1_PNR_DIR)/final.def: $(A1_PNR_DIR)/routed.def scripts/revision_def.py
-	python3 scripts/revision_def.py splice $(A1_PNR_DIR)/cut.def --plan $(A1_PLAN) --edited $(A1_PNR_DIR)/edited.def \
-	  --routed $< --output $@ --start $(A0_DIR)/final.def --lengths $(A1_PNR_DIR)/revision_wires.tsv
+$(eval $(call stamp,a1_route,$(A1_PNR_DIR)/edited.def $(A1_PNR_DIR)/shift_hold.log $(A1_PNR_DIR)/a0_check.rpt flow/revision.tcl flow/revision_check.tcl scripts/revision_def.py,$(LAYOUT_TOOL) $(PNR_THREADS) $(A1_ROUTE_SETTINGS) $(A1_ROUTE_PASSES),$(A1_PNR_DIR)/stamps))
+
+$(A1_PNR_DIR)/final.def: $(A1_PNR_DIR)/stamps/a1_route.sum
+	@rm -f $(A1_PNR_DIR)/blockages_*.txt $(A1_PNR_DIR)/route_pass.log && touch $(A1_PNR_DIR)/blockages_0.txt
+	@for pass in $$(seq 1 $(A1_ROUTE_PASSES)); do \
+	  previous=$(A1_PNR_DIR)/blockages_$$((pass - 1)).txt; \
+	  $(A1_ROUTE_SETTINGS) $(A1_REVISION_SETTINGS) REVISION_BLOCKAGES=$$previous REVISION_ROUTED_DEF=$(A1_PNR_DIR)/routed.def \
+	    REVISION_DRC_REPORT=$(A1_PNR_DIR)/revision_drc.rpt $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS) \
+	    -log $(A1_PNR_DIR)/revision_route_$$pass.log flow/revision.tcl > /dev/null \
+	    || { tail -5 $(A1_PNR_DIR)/revision_route_$$pass.log; exit 1; }; \
+	  python3 scripts/revision_def.py splice $(A1_PNR_DIR)/cut.def --plan $(A1_PLAN) --edited $(A1_PNR_DIR)/edited.def \
+	    --routed $(A1_PNR_DIR)/routed.def --output $@.pass --start $(A0_DIR)/final.def \
+	    --lengths $(A1_PNR_DIR)/revision_wires.tsv || exit 1; \
+	  REVISION_CHECK_DEF=$@.pass REVISION_CHECK_REPORT=$(A1_PNR_DIR)/check_$$pass.rpt REVISION_PLAN=$(A1_PLAN) \
+	    $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(A1_PNR_DIR)/check_$$pass.log \
+	    flow/revision_check.tcl > /dev/null || { tail -5 $(A1_PNR_DIR)/check_$$pass.log; exit 1; }; \
+	  python3 scripts/revision_def.py blockages $(A1_PNR_DIR)/check_$$pass.rpt --start-report $(A1_PNR_DIR)/a0_check.rpt \
+	    --plan $(A1_PLAN) --previous $$previous --output $(A1_PNR_DIR)/blockages_$$pass.txt \
+	    > $(A1_PNR_DIR)/markers_$$pass.txt || exit 1; \
+	  echo "pass $$pass: $$(cat $(A1_PNR_DIR)/markers_$$pass.txt)" | tee -a $(A1_PNR_DIR)/route_pass.log; \
+	  if grep -q ", 0 of them" $(A1_PNR_DIR)/markers_$$pass.txt; then mv $@.pass $@; exit 0; fi; \
+	done; \
+	echo "the router's markers on new wires remain after $(A1_ROUTE_PASSES) passes ($(A1_PNR_DIR)/route_pass.log)"; exit 1
 
 $(A1_PNR_DIR)/final.odb: $(A1_PNR_DIR)/final.def flow/revision_finish.tcl
 	$(call run_layout,revision_finish,revision_finish,REVISION_FINAL_DEF=$< REVISION_FINAL_ODB=$@ REVISION_FINAL_NETLIST=$(A1_PNR_DIR)/final.v,$(A1_PNR_DIR))

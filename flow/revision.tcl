@@ -42,6 +42,8 @@ while {[gets $plan line] >= 0} {
     branch_net {
       dict set branches [lindex $words 1] [lrange $words 2 3]
     }
+    check_box {
+    }
     default {
       error "unknown plan line: $line"
     }
@@ -135,6 +137,23 @@ dict for {name anchor} $branches {
   incr held_nets
 }
 puts "held: $held_nets nets, $held_shapes shapes"
+
+# blockages where a pass before left a marker of the router's rule check on a new wire: the router does not
+# hold every end-of-line and corner rule against held special wiring, and its check of the spliced DEF does
+if {[info exists ::env(REVISION_BLOCKAGES)] && [file exists $::env(REVISION_BLOCKAGES)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $::env(REVISION_BLOCKAGES)]
+  set count 0
+  while {[gets $file line] >= 0} {
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    incr count
+  }
+  close $file
+  puts "blockages: $count"
+}
 
 # the changed and new nets on M2 to M5 only
 set_routing_layers -signal $::env(REVISION_BOTTOM_LAYER)-$::env(REVISION_TOP_LAYER)

@@ -25,7 +25,7 @@ def read_plan(path):
             branches[words[1]] = (words[2], words[3])
         elif words[0] == "connect":
             moved[(words[1], words[2])] = words[3]
-        elif words[0] == "new_net":
+        elif words[0] in ("new_net", "check_box"):
             pass
         else:
             sys.exit(f"unknown plan line: {line.strip()}")
@@ -53,13 +53,14 @@ def unescape(name):
 
 
 def entry_parts(entry):
-    """pins and attributes, and the routing statements"""
+    """pins and attributes, and the routing statements; a taper back to the default rule is the default anyway"""
     match = re.search(r"\+ ROUTED ", entry)
     if not match:
         return entry.rstrip().rstrip(";").rstrip(), []
     head = entry[:match.start()].rstrip()
     routing = entry[match.end():].rstrip().rstrip(";").rstrip()
-    statements = [statement.strip() for statement in re.split(r"\s+NEW\s+", " " + routing) if statement.strip()]
+    statements = [re.sub(r"^(M\d+) TAPER ", r"\1 ", statement.strip())
+                  for statement in re.split(r"\s+NEW\s+", " " + routing) if statement.strip()]
     return head, statements
 
 
@@ -123,6 +124,14 @@ def changeable(geometry):
     return geometry[1] in CHANGEABLE
 
 
+def cut_layer(geometry):
+    """the cut takes the first via and the wires on M2 and M3 and their vias, and keeps M4 and M5 with the
+    held layers above, so that what stays keeps the area of its landings"""
+    if geometry[0] == "via":
+        return geometry[1] in ("M1", "M2", "M3")
+    return geometry[1] in ("M2", "M3")
+
+
 def cut(args):
     changed, branches, moved = read_plan(args.plan)
     places = component_places(open(args.source).read())
@@ -154,10 +163,10 @@ def cut(args):
             # on a net of two pins, everything on the lower layers that the lost pin reaches before a held layer
             if len(pins) != 2:
                 sys.exit(f"{name}: a cut is made only on a net of two pins")
-            # a patch on a held via stays with it, for the landing's area
+            # the wire and patch on a held via's landing stay with it, for the landing's area
             held = [index for index, element in enumerate(geometry) if not changeable(element)]
             keep = {index for index, element in enumerate(geometry)
-                    if element[0] == "patch" and any(touches(element, geometry[other]) for other in held)}
+                    if element[0] != "via" and any(touches(element, geometry[other]) for other in held)}
             stack = [landing]
             while stack:
                 index = stack.pop()
@@ -165,7 +174,7 @@ def cut(args):
                     continue
                 removed.add(index)
                 stack.extend(other for other in range(len(geometry))
-                             if other not in removed and other not in keep and changeable(geometry[other])
+                             if other not in removed and other not in keep and cut_layer(geometry[other])
                              and touches(geometry[index], geometry[other]))
             if anchor_landing in removed:
                 sys.exit(f"{name}: the cut from {inst}/{pin} reaches the anchor on the lower layers")
@@ -292,6 +301,37 @@ def only_changed(args):
     print(f"wires of {len(shown)} nets kept for the picture")
 
 
+def read_markers(path):
+    markers = []
+    text = open(path).read()
+    for block in text.split("violation type:")[1:]:
+        kind = block.split("\n")[0].strip()
+        nets = tuple(sorted(re.findall(r"net:(\S+)", block)))
+        box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", block)
+        if not box:
+            sys.exit(f"{path}: cannot read a marker: {block.strip()[:200]}")
+        markers.append((kind, nets, tuple(float(value) for value in box.groups()[:4]), box.group(5)))
+    return markers
+
+
+def blockages(args):
+    """the router's markers of the revision that A0 does not have and that touch a changed or new net become
+    routing blockages of the next pass, grown by a margin, beside those of the passes before"""
+    changed, branches, moved = read_plan(args.plan)
+    ours = changed | set(branches) | set(moved.values())
+    before = set(read_markers(args.start_report))
+    new = [marker for marker in read_markers(args.report) if marker not in before]
+    touching = [marker for marker in new if any(net in ours for net in marker[1])]
+    lines = open(args.previous).read().splitlines() if args.previous else []
+    for kind, nets, (x1, y1, x2, y2), layer in touching:
+        margin = args.margin
+        lines.append(f"{layer} {x1 - margin:.4f} {y1 - margin:.4f} {x2 + margin:.4f} {y2 + margin:.4f}")
+    with open(args.output, "w") as file:
+        file.write("\n".join(lines) + ("\n" if lines else ""))
+    print(f"router's markers: {len(new)} not in A0, {len(touching)} of them on changed or new nets")
+    return len(touching)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -311,8 +351,15 @@ def main():
     picture_parser.add_argument("source")
     picture_parser.add_argument("--plan", required=True)
     picture_parser.add_argument("--output", required=True)
+    blockage_parser = commands.add_parser("blockages")
+    blockage_parser.add_argument("report")
+    blockage_parser.add_argument("--start-report", required=True)
+    blockage_parser.add_argument("--plan", required=True)
+    blockage_parser.add_argument("--previous")
+    blockage_parser.add_argument("--margin", type=float, default=0.03)
+    blockage_parser.add_argument("--output", required=True)
     args = parser.parse_args()
-    {"cut": cut, "splice": splice, "picture": only_changed}[args.command](args)
+    {"cut": cut, "splice": splice, "picture": only_changed, "blockages": blockages}[args.command](args)
 
 
 if __name__ == "__main__":

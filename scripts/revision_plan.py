@@ -28,6 +28,12 @@ LANE_BUF = [12, 13]
 
 SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL", "ICG", "TAP", "FILL", "DECAP")
 
+# a changed net with at least this many loads keeps its wires (routed anew, the write decode's pin access
+# left a corner spacing marker that no blockage removed)
+KEEP_LOADS = 8
+
+DEF_UNITS = None
+
 
 def parse_args():
     parser = argparse.ArgumentParser()
@@ -91,7 +97,10 @@ def read_def(path):
     net_layers = {}
     section = None
     net = None
+    global DEF_UNITS
     for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            DEF_UNITS = int(line.split()[3])
         if line.startswith("COMPONENTS "):
             section = "components"
             continue
@@ -644,7 +653,12 @@ def main():
     for net in sorted(changed):
         layers = net_layers.get(net, set())
         lost = original_pins.get(net, set()) - final_pins.get(net, set())
-        if low_wires(net):
+        gained = final_pins.get(net, set()) - original_pins.get(net, set())
+        if not lost and len(netlist.loads[net]) >= KEEP_LOADS and gained and net in netlist.drivers:
+            # a wide net keeps its wires and reaches its new pins from its driver
+            branches[net] = netlist.drivers[net]
+            say(f"changed net {net}: {' '.join(sorted(layers))}, kept, with a branch from its driver to its new pins")
+        elif low_wires(net):
             say(f"changed net {net}: {' '.join(sorted(layers)) or 'no wires'}, routed anew")
         elif not lost:
             branches[net] = netlist.drivers[net]
@@ -653,8 +667,17 @@ def main():
             branches[net] = netlist.drivers[net]
             say(f"changed net {net}: {' '.join(sorted(layers))}, kept less the wires to its lost pins, with a branch")
 
+    # the area of the router's rule check: every cell that the revision connects, and a margin
+    touched = {name for command in commands for name in [command.split()[1]] if name in places}
+    if not DEF_UNITS:
+        sys.exit("no UNITS line in the DEF")
+    margin = 10 * DEF_UNITS
+    box = (min(places[name][0] for name in touched) - margin, min(places[name][1] for name in touched) - margin,
+           max(places[name][0] for name in touched) + margin, max(places[name][1] for name in touched) + margin)
+
     with open(args.tcl, "w") as out:
         out.write("# connections of the metal revision A1, written by scripts/revision_plan.py\n")
+        out.write("check_box " + " ".join(f"{value / DEF_UNITS:.3f}" for value in box) + "\n")
         for net in sorted(new_nets):
             out.write(f"new_net {net}\n")
         for command in commands:
