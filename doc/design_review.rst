@@ -392,7 +392,7 @@ The power plan of the low-power part (``niter_pfx_lp``) was reviewed against the
    * - LP-2
      - The plan put the peak near 170 mW from the workload's cell power, but the cells draw 46.3 mW at line rate, against 12.5 mW on the workload, which is mostly the APB bring-up.
      - serious
-     - The integration notes give the peak of 199.1 mW and the static drop read there (0.86% and 0.95%), and the top's share from it.
+     - The integration notes give the peak power at line rate and the static drop read there, and the top's share from it (200.5 mW, 1.27% and 2.06%, after F-5).
      - ``make lp-power-peak``
    * - LP-3
      - Sign-off's bench builds its simulator without assertions, so the gate assertion would never run in ``make signoff``.
@@ -434,3 +434,98 @@ The release 1.1 record and its open items were read again before the low-power p
      - minor
      - Each part keeps the cell name ``niter_pfx`` and names its files and Liberty libraries after its level (``niter_pfx_eco``, ``niter_pfx_1500``, ``niter_pfx_lp``).
      - ``make views``, ``make grade-views``, ``make lp-views``; integration notes, Views
+
+Metal revision review
+---------------------
+
+The plan for the speed grade's metal revision (``niter_pfx_1500_a1``) was reviewed against the released layout, its spare cells, the register block and the project's checks before the revision was made. The last rows come from the work on the level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - A spare flip-flop has only QN, and one bit's next state and read join take about eight gates, all the logic gates of a group, so two bits a group do not fit and leave no buffer for hold.
+     - serious
+     - One bit a group in the ten grid groups nearest the register block; the flip-flop holds the bit's complement; the select and strobe come from the south lane group beside the pin gap. The four bits whose read joins moved beside the register (A1-2) leave their groups a buffer, an inverter and two NOR2.
+     - run record "Metal revision A1" (spares used and left, by group and cell); the level's sign-off
+   * - MR-2
+     - A splice after the nearest chain flip-flop crosses branches of the clock tree, and A0 keeps +6.6 ps of hold at FF.
+     - serious
+     - Each used flip-flop is spliced between two chain flip-flops of its own clock leaf; shift hold at FF is timed at the 20 spliced inputs before the route (worst +9.3 ps); no flip-flop is left off the chains.
+     - ``flow/revision_hold.tcl`` in ``make a1``; hold in shift mode at FF in the level's sign-off; ``make a1-check-scan``
+   * - MR-3
+     - The scan trace and the floorplan check fail every spare flip-flop on a chain or with its scan enable not tied low.
+     - serious
+     - The stage writes the list of spares used; both checks read it (a listed flip-flop on a chain with its enable from ``scan_en``, every other spare tied and off the chains); the chain spread is one more than the used flip-flops.
+     - ``make a1-checks``; six bad inputs in ``make check-faults``
+   * - MR-4
+     - A join at the read data register's D pin would change the answer held during the acknowledge.
+     - minor
+     - The bits join the read value ahead of the register's load multiplexer, at the data pin found by function for each bit.
+     - equivalence of the routed netlist with the A1 RTL; ``+test=status``
+   * - MR-5
+     - The event taps load the registered event counts, which feed the counters' saturating adder.
+     - minor
+     - The taps are on the count registers' outputs, and the adder's worst path is timed again at SS.
+     - the level's sign-off; ``make a1-figures`` (adder row)
+   * - MR-6
+     - An A1 patch kept with the ECO's or the speed grade's would change the released levels.
+     - minor
+     - The patches are in a1/ and apply to the level's own copy.
+     - ``make check-released`` (four released DEFs)
+   * - A1-1
+     - Sign-off's frozen check counts every new first via as a change of M1, because the via's bottom enclosure is an M1 shape, though each lies inside the M1 pin of its cell; a spare's output pin has no via in A0, so no connection to it can keep the check's M1 list.
+     - minor
+     - None in the design. The item stays in signoff/pending as a fault of the check; the project's comparison of the merged masks finds M1 unchanged. A via written without its M1 enclosure is refused by the database reader.
+     - ``make a1-check-masks``; signoff/pending
+   * - A1-2
+     - With every read join in its bit's group, the late read value and select travel up to 95 um out and back, and the strobe's one buffer drives 351 um: setup misses by 313.8 ps at SS into ``u_regs.rdata[6]``, and the slew reaches 669 ps at the groups' inputs.
+     - serious
+     - The four farthest bits join beside the register from the lane group; the strobe reaches the far groups through repeaters in the near groups.
+     - the level's sign-off (setup and slew); run record "Metal revision A1"
+   * - A1-3
+     - Taps on the reset synchronizer's output and on the root of its tree add 130 um of wire there and slow every synchronous reset path by up to 27 ps at SS.
+     - serious
+     - Each group takes ``run`` from the nearest leaf of the synchronizer's buffer and inverter tree, at most two new loads a leaf.
+     - the level's sign-off (setup)
+   * - A1-4
+     - The read data nets of eight bits run over M6 and M7, so routing them anew on M2 to M5 would change held masks.
+     - minor
+     - Such a net keeps its wires, loses those on M2 to M5 that lead to the cut pin, up to the held V5 via, and gets a branch from its driver.
+     - ``make a1-check-masks``; frozen layers in the level's sign-off
+
+Release 1.2 review
+------------------
+
+The release 1.2 record and its open items were read again before the metal revision was started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-5
+     - The low-power part's peak took the cells' power from the workload's phase of minimum-size TLPs, which enable one macro a lane, while the plan's case is four-DW requests with a PASID prefix and TPH, four to a beat.
+     - minor
+     - A directed run of those requests, back to back (tests/cases/pasid_tph_peak_tb.sv), is a second phase of the peak analysis; the peak and its drop come from the higher phase: 200.5 mW, 1.27% on VDD and 2.06% on VSS.
+     - ``make lp-power-peak``; plan, section Peak power and IR drop; integration notes
+   * - F-6
+     - In that phase the worst VSS drop lies in the short rows of the south pin gap, whose rails reach the grid through one via stack each, because the M8 straps stop at the gap; the clock gates of the PASID macros of lanes 2 and 3 and the buffers after them sit there and switch in every cycle.
+     - minor
+     - None at the released level; the drop stays within the 3% limit, and the integration notes give the top's share read there (0.94% on VSS).
+     - ``make lp-power-peak``
+   * - F-7
+     - The plan said that each gated macro gets no clock buffer, but the tree builder drives every gated clock through one BUFx12 after the gate.
+     - minor
+     - The plan's section Clock gates and the run record "Low-power part" say so.
+     - final netlist of ``niter_pfx_lp`` (``clkbuf_0_*`` on the 32 gate outputs)

@@ -21,6 +21,8 @@ Names
      - ``niter_pfx_1500`` (``clk`` at 666 ps)
    * - level of the low-power part
      - ``niter_pfx_lp`` (``clk`` at 709 ps, each SRAM macro's clock gated while it is idle)
+   * - level of the speed grade's metal revision A1
+     - ``niter_pfx_1500_a1`` (release 1.1's routed speed grade with STATUS bits 10:1 added in the masks from V1 to M5)
    * - core clock and reset
      - ``clk`` (709 ps), ``rst_n``
    * - APB clock and reset
@@ -419,7 +421,7 @@ Clock gates
 
 Each macro wrapper holds its own clock gate (``u_gate``, the clock-gate wrapper with an ICG cell, test enable on ``scan_en`` as at the other gates), so the 32 macros have 32 gates. While ``scan_en`` is high the gate is open and the wrapper holds the chip and write enables low, as before, so scan shift cannot write a table.
 
-The gate must be open in every cycle in which its macro's chip enable is high. The pin channels between the macros hold no standard-cell rows and the macro's clock pin lies about 42 um into its channel, so the gate cannot sit beside the macro. The tree stage places it at the channel mouth, where the released levels place the macro's clock buffer, and the macro gets no buffer. The gate's clock pin then runs ahead of the macro's clock pin by the gate's delay and the channel wire, and the gate needs its enable before that earlier edge, while the chip enable's own path from R3 keeps only +55.5 ps at SS in the released frozen layout. The gate's enable therefore comes from a register of its own, loaded in the cycle before.
+The gate must be open in every cycle in which its macro's chip enable is high. The pin channels between the macros hold no standard-cell rows and the macro's clock pin lies about 42 um into its channel, so the gate cannot sit beside the macro. The tree stage places it at the channel mouth, where the released levels place the macro's clock buffer, and adds no buffer of its own. The tree builder then drives each gated clock through one BUFx12 after the gate, at the mouth, so the macro's clock pin is still driven by a buffer, now behind the gate. The gate's clock pin then runs ahead of the macro's clock pin by the gate's delay and the channel wire, and the gate needs its enable before that earlier edge, while the chip enable's own path from R3 keeps only +55.5 ps at SS in the released frozen layout. The gate's enable therefore comes from a register of its own, loaded in the cycle before.
 
 Each lane has eight such registers (``function_gate``, ``pasid_gate``, ``steering_gate``), 32 in all. Each loads exactly the next state of its macro's chip enable: the bank decode of R3's next state (the slot's extract in R2: valid, function ID bits 9:8, completion, PASID prefix present, TH and steering index bit 8), or the table engine's next access to that macro (a write or an APB read of its table and bank, or a clear, which opens every gate for its 256 cycles). The registers are reset with the other control registers, so after a reset every gate is closed and every chip enable low. An assertion in each lane fails when a chip enable is high while its gate register is low. The simulator evaluates it in every bench run of ``make lp-test`` (all nine runs at RTL), and ``make lp-check-gate-fault`` shows it firing in the register test on a copy of the RTL whose function gate registers have lost their input (tests/cases/gate_enable_cut.patch). Sign-off's bench builds its simulator without assertions, so its runs do not evaluate it.
 
@@ -437,7 +439,7 @@ The level has the speed grade's spare cells: 22 groups, 18 on a grid of six colu
 Clock tree
 ~~~~~~~~~~
 
-The gate's clock pin is a sink of the register tree, as the macro buffer's input is at the released levels, and the tree builder balances it with the gate's delay and the channel wire behind it. At SS the macros' clock pins arrive 12.8 ps after the registers' mean arrival (gate clock pins 242.8 ps, registers 290.4 ps, macro pins 303.2 ps, early arrival, ``scripts/timing_figures.tcl`` on sign-off's database), so the read cycle loses that much against a tree that clocks the macros with the registers. The read cycle keeps +32.9 ps at SS, against +46.5 ps in the released frozen layout.
+The gate's clock pin is a sink of the register tree, as the macro buffer's input is at the released levels, and the tree builder balances it with the gate's delay, the BUFx12 after it and the channel wire. At SS the macros' clock pins arrive 12.8 ps after the registers' mean arrival (gate clock pins 242.8 ps, registers 290.4 ps, macro pins 303.2 ps, early arrival, ``scripts/timing_figures.tcl`` on sign-off's database), so the read cycle loses that much against a tree that clocks the macros with the registers. The read cycle keeps +32.9 ps at SS, against +46.5 ps in the released frozen layout.
 
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
@@ -493,25 +495,103 @@ The worst SS path runs from R6 to R7 (``u_beat6.live[1]`` to ``u_inplace.packed7
 Peak power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top needs the block's peak power at line rate for its thermal budget and reads its share of the 3% IR budget there, never at the workload's power, which with the gates is half the peak. The peak is bounded by half the macros' clock energy, since four-DW requests with a PASID prefix and TPH, four to a beat, enable at most half the macros in a cycle (60.7 mW for 16 macros clocked in every cycle), plus the cells' power in the workload's phase of minimum-size TLPs, the macros' leakage and the specification's figures. ``make lp-power-peak`` simulates the level's final netlist through that phase (389 cycles from 20,740.9 ns to 21,016.7 ns of the workload run, four-state and without cell delays) and reads the cells' power over it with the TT Liberty and the layout's parasitics.
+The top needs the block's peak power at line rate for its thermal budget and reads its share of the 3% IR budget there, never at the workload's power, which with the gates is half the peak. ``make lp-power-peak`` estimates the peak in two phases on the level's final netlist, each simulated four-state without cell delays and read with the TT Liberty and the layout's parasitics, and takes the higher. The first is the workload's phase of minimum-size TLPs (389 cycles from 20,740.9 ns to 21,016.7 ns), which enables about 4.6 macros a cycle, so its macros are taken at half of them clocked in every cycle. The second is a directed run of its own (tests/cases/pasid_tph_peak_tb.sv). It programs the tables over APB and then sends 400 beats back to back, each of four 4-DW memory reads with a PASID prefix and TH set, whose function, PASID and steering lookups all hit, and checks every output TLP against the model. Its window, from the first output beat to the last input beat, holds 389 cycles with a beat in each, and its macros are taken as simulated. Both phases carry a beat in every cycle, as the block receives a queue that the transaction layer sends with credits in hand. At the link's rate these requests fill about 47% of the cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Part (mW, TT)
-     - Peak estimate
-   * - standard cells in the phase of minimum-size TLPs
+     - Minimum-size TLPs
+     - Requests with a PASID prefix and TPH
+   * - standard cells
      - 46.3 (10.3 in the clock tree and gates)
-   * - macro clock pins, half the macros in every cycle
-     - 60.7
+     - 47.2 (11.1)
+   * - macros' clock and other pins
+     - 60.7, half the macros in every cycle
+     - 61.2, 16 macros a cycle as simulated
    * - macro leakage
+     - 4.1
      - 4.1
    * - specification's figures
      - 88.0
+     - 88.0
    * - total
      - 199.1
+     - 200.5
+   * - static IR drop, VDD / VSS
+     - 0.86% / 0.95%
+     - 1.27% / 2.06%
 
-The cells draw 46.3 mW at line rate against 12.5 mW on the whole workload, which is mostly the APB bring-up, so the peak is about 199 mW rather than the 170 mW first estimated from the workload's cell power. The same target runs the project's static grid analysis (``scripts/peak_ir.tcl``), which feeds each net at its M9 pins as sign-off does and gives sign-off's own figures at the workload's power (0.47% on VDD and 0.51% on VSS). At the peak it gives 0.86% on VDD and 0.95% on VSS, which leaves the top 2.14% and 2.05% of the 0.7 V supply. These figures are estimates. The macros' power rests on the fakeram Liberty and the specification's figures, the bench runs no phase of PASID requests with TPH, whose cells may draw more or less than minimum-size TLPs, the grid analysis spreads the clock energy over all 32 macros at half rate rather than over a particular 16, and glitch power is left out.
+The requests enable exactly 16 macros in every cycle: both PASID ways and steering bank 0 of each lane in every cycle, and each function bank in about a quarter of the cycles. Steering bank 1 stays idle, because a request of four DWs has no room for a TPH prefix with the extended steering tag. The peak is therefore 200.5 mW. The project's grid analysis (``scripts/peak_ir.tcl``) gives sign-off's own drops at the workload's power (0.47% on VDD and 0.51% on VSS). At the peak it gives 1.27% on VDD and 2.06% on VSS, which leaves the top 1.73% and 0.94% of the 0.7 V supply. The worst VSS drop lies in the short rows of the south pin gap, whose rails reach the grid through one via stack each, because the M8 straps stop at the gap. The clock gates of the PASID macros of lanes 2 and 3 and the buffers after them sit there and switch in every cycle of the burst, while in the minimum-size phase they are nearly idle. These figures are estimates, because the macros' power rests on the fakeram Liberty and the specification's figures, and glitch power is left out.
+
+Metal revision A1
+-----------------
+
+``niter_pfx_1500_a1`` is the speed grade's first metal revision. Release 1.1's routed speed grade is revision A0, and A1 adds STATUS bits 10:1 (BLOCKED 1 to 10, interface specification, section "STATUS at revision A1") with a change in the masks from V1 to M5 alone. Every cell, tie, tap and filler keeps its place and orientation, and the pins, the outline, M1 and the masks from V5 to M9 keep their shapes. The level keeps every limit of the speed grade at 666 ps. Its sources are the speed grade's patched copy with one further patch each for the RTL, the model and the bench, kept in a1/ so that no released level takes them. The synthesis of the A1 RTL with the speed grade's settings is the reference for equivalence and is never laid out.
+
+Logic of a bit
+~~~~~~~~~~~~~~
+
+Each bit is built in one spare group from its gates and one of its two scan flip-flops. SDFHx1 has only QN, so the flip-flop holds the bit's complement, and QN gives BLOCKED itself. With ``run`` the register block's active-high release from reset, ``event`` the OR of the reason's three registered event count bits, ``clear`` the write-one-to-clear strobe and ``data`` the written data bit, the next state that the flip-flop takes is !(run & (event | BLOCKED & !(clear & data))).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Function
+   * - AOI22
+     - !(BLOCKED & !clear | BLOCKED & !data), the hold term inverted
+   * - NAND2
+     - event count bit 0 or bit 1, from the inverted outputs of the count register
+   * - NAND2
+     - event count bit 2 or hold
+   * - OAI22
+     - the next state, with both inputs of one pair on ``run``
+   * - INV
+     - !BLOCKED, for the read join
+   * - NOR2, INV, NOR2, BUF
+     - read term (select and BLOCKED), read value inverted, join, and the driver back to the read data register, where the bit's read join sits in its group
+
+The write strobe is the decode of a full-strobe write (a net of the released netlist) and the STATUS address (two released decode nets, bits 11:8 and 3:0, and bits 7:4), combined in the lane group beside the read data register: a NAND2 for the inverted select, an inverter, a NAND2 for the inverted strobe and a buffer for each. The taps are found by their function. ``scripts/revision_plan.py`` simulates the A0 netlist with the kit's cell functions on 4,096 random states and takes the nets that equal each decode, and finds the data pin of each read data register's load multiplexer and its polarity the same way. Equivalence then proves the result.
+
+Groups and paths
+~~~~~~~~~~~~~~~~
+
+The bits use the ten grid groups nearest the register block (grid01, grid02, edit0, grid11, grid12, grid00, grid03, edit2, grid21 and grid10), one bit each, assigned so that each bit's taps lie nearest its group. The south lane group beside the pin gap (lane2) holds the select and the strobe. The read join sits ahead of the read data register's load condition, so the answer held while the acknowledge is high does not change.
+
+The first layout joined every bit in its own group. Sign-off missed setup by 313.8 ps at SS into ``u_regs.rdata[6]``, because the late read value and the late select went out to a group up to 95 um away and back, and the strobe's single buffer drove 351 um of wire with a slew of 669 ps at the groups' inputs (run record "Metal revision A1"). The revision therefore joins the read data of the four bits whose groups lie farthest from the register (grid10, grid21, grid00 and edit2) beside the register, from lane2 (two AO22, an inverter and four NOR2, and the XOR2 of grid02 as an inverter against a constant one from a NAND2). Those groups send only !BLOCKED. The strobe reaches the far groups through a repeater in the nearest near group, the XOR2 of grid01 and of grid12 with one input on the group's tie. The same layout had loaded the reset synchronizer's output with 130 um of wire, which slowed the whole reset tree by up to 27 ps at SS, so each group now takes ``run`` from the leaf of the synchronizer's buffer and inverter tree nearest it.
+
+Scan
+~~~~
+
+Each used flip-flop joins a chain of ``clk`` between two chain flip-flops on its own clock leaf net, so the hop crosses no branch of the tree, and takes its scan enable from a chain flip-flop of that leaf. The stage times shift-mode hold at FF at the 20 spliced scan inputs before the route, from the placement: the worst keeps +9.3 ps. Every used flip-flop has a splice, so no bit is left off the chains. Six chains of ``clk`` grow by one to three flip-flops, to 1,291 to 1,294, and the floorplan check's chain spread at this level is one more than the used flip-flops.
+
+The stage
+~~~~~~~~~
+
+``make a1`` runs the stage on A0's routed DEF, which ``make grade`` rebuilds byte for byte, at a pinned thread count:
+
+1. ``scripts/revision_plan.py`` writes the connections, the list of the spares used (``spares_used.tsv``: group, instance, cell and function), the area of the rule check and the report.
+2. ``scripts/revision_def.py cut`` takes off, from each read data net that the change cuts, the first via and the wires on M2 and M3 that lead to the multiplexer pin. M4 and M5 stay below the held via (V5), so that its landing keeps its area.
+3. ``flow/revision.tcl`` applies the connections, disconnects the used spares' inputs from their ties, and writes the edited DEF. ``flow/revision_hold.tcl`` times shift hold at the splices.
+4. ``flow/revision.tcl`` then turns every other net's wires into special wiring, which the router neither moves nor rips up, and routes only the changed and new nets on M2 to M5. A changed net whose wires lie on M2 to M5 alone and that has fewer than eight loads is routed anew. A wider one, or one with wires above M5, keeps its wires, as special wiring of its own, and gets a branch from its driver to its new pins.
+5. ``scripts/revision_def.py splice`` writes A0's DEF with the edited pins and the new wires of the changed and new nets, and every other net's text unchanged.
+6. ``flow/revision_check.tcl`` runs the router's own rule check on the spliced DEF over the area that the revision touches, and the markers that A0 lacks on a changed or new net become routing blockages of a further pass from step 4. The router does not hold every end-of-line and corner rule against held special wiring, which its check of the spliced DEF does: the first pass left 40 such markers, the second none. The stage fails if markers remain after four passes. The GDS merge, the database and the netlist follow as at the other levels.
+
+Masks
+~~~~~
+
+``make a1-check-masks`` compares the merged, flat drawn layers of A0's and A1's GDS. The eight masks from V1 to M5 change, and M1 and the masks from V5 to M9 are equal to A0's, with no area added or removed. Sign-off's frozen check holds base layers, pins, pin order, outline and the masks from V5 to M9 to A0's DEF. It also counts every new first via (VIA12) as a change of M1, because the via's bottom enclosure is an M1 shape, although each lies inside the M1 pin of the cell it lands on and the merged M1 mask does not change. A connection to a spare's output pin, where A0 has no via, needs such a via, and a via written without its M1 enclosure is refused by the database reader (ODB-0299). The item stays open in signoff/pending, and the project's mask comparison stands in for it.
+
+Timing
+~~~~~~
+
+The level misses setup at SS and the slew limit at SS, and meets both at TT and FF (run record "Metal revision A1", sign-off of layout E). The strobe reaches the far groups' next state 307.2 ps late at SS: it passes the STATUS decode of the register block, four gates of lane2, about 100 um of wire behind an XOR2 repeater and three gates of the group, while the decode itself arrives 0.50 ns after the clock edge. The groups that join their read data in place round-trip the late read value (128.7 ps short into ``u_regs.rdata[9]``, from grid03), and the event taps add up to 90 um of wire to the registered event counts, whose outputs feed the counters' adder (47.4 ps short). The repeaters' wires break the slew limit at 50 pins by up to 90.5 ps. The spare groups lie 20 to 95 um from the register block and none of their buffers lies near the count registers, so no choice of spares that this plan allows closes these paths. Four layouts were tried (run record): joins in the groups, joins beside the register for the four farthest bits, the strobe moved to the last gate of the far groups, and the far groups' own buffers as repeaters. The misses stand in signoff/pending. Hold passes at every corner, and shift hold at FF at the 20 spliced scan inputs keeps +9.5 ps or more on the routed layout (+9.3 ps by the estimate before the route).
+
+Left for a second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve untouched grid groups, the second flip-flop of each touched group, the XOR2, BUFx2, inverter and two NOR2 left in the groups whose bits join beside the register, the XOR2 of edit0, grid03 and grid11, one NAND2 of lane2, and the lane groups lane0, lane1 and lane3 stay for a second revision. lane3 was not needed, since lane2 held the select, the strobe and four joins.
 
 Sizing
 ------
