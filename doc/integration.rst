@@ -126,16 +126,16 @@ Low-power part
      - 106.2 mW
    * - power at line rate, TT (project estimate)
      - 260.6 mW, every macro clocked
-     - 199.1 mW
+     - 200.5 mW, in a burst of requests with a PASID prefix and TPH
    * - static IR drop at the workload, VDD / VSS (sign-off)
      - 1.27% / 1.39%
      - 0.47% / 0.51%
    * - static IR drop at line rate, VDD / VSS (project estimate)
      - 1.27% / 1.39%
-     - 0.86% / 0.95%
+     - 1.27% / 2.06%
    * - share of the 3% left to the top, VDD / VSS
      - 1.73% / 1.61%
-     - 2.14% / 2.05%, read at the peak
+     - 1.73% / 0.94%, read at the peak
    * - core clock insertion delay, SS / TT / FF
      - 313 / 229 / 182 ps
      - 312 / 226 / 178 ps
@@ -146,7 +146,42 @@ Low-power part
      - as listed below
      - unchanged
 
-The low-power part draws half the ECO database's power at the workload, which is mostly the APB bring-up, but its macros' clocks run again at line rate. Its peak is bounded there by half the macros' clock energy, because four-DW requests with a PASID prefix and TPH, four to a beat, enable at most half the macros in a cycle, plus the cells' power in the workload's phase of minimum-size TLPs (46.3 mW), the macros' leakage and the specification's figures. That gives 199.1 mW, which the top's thermal budget takes. The project's grid analysis, which gives sign-off's drops at the workload's power, reads 0.86% on VDD and 0.95% on VSS at the peak, so the top keeps 2.14% and 2.05% of the 0.7 V supply, read at the peak and never at the workload's 0.47% and 0.51%. The ECO database clocks every macro at the workload too, and at line rate its cells draw 47.1 mW, for 260.6 mW, while its worst drop stays at 1.27% and 1.39% at the same macros, so its share above holds at line rate. These figures are the project's estimates (run record "Low-power part"), resting on the fakeram Liberty and the specification's macro figures. The insertion delay is that of the 1.41 GHz part within 4 ps, and the gated macros need nothing from the top.
+The low-power part draws half the ECO database's power at the workload, which is mostly the APB bring-up, but its macros' clocks run again at line rate. Its peak lies in a burst of four-DW requests with a PASID prefix and TPH, four to a beat and a beat in every cycle, which enables half the macros. The project's analysis simulates that burst and the workload's phase of minimum-size TLPs on the final netlist and takes the higher, 200.5 mW in the burst against 199.1 mW, which the top's thermal budget takes. At that power the project's grid analysis, which gives sign-off's drops at the workload's power, reads 1.27% on VDD and 2.06% on VSS, so the top keeps 1.73% and 0.94% of the 0.7 V supply, read at the peak and never at the workload's 0.47% and 0.51%. The worst VSS drop lies in the short rows of the south pin gap, whose rails reach the grid through one via stack each, under the clock gates of the PASID macros of lanes 2 and 3, which switch in every cycle of the burst. With these figures the low-power part, not the ECO database, sets the top's VSS share. The ECO database clocks every macro at the workload too, and at line rate its cells draw 47.1 mW, for 260.6 mW, while its worst drop stays at 1.27% and 1.39% at the same macros, so its share above holds at line rate. These figures are the project's estimates (run record "Low-power part"), resting on the fakeram Liberty and the specification's macro figures. The insertion delay is that of the 1.41 GHz part within 4 ps, and the gated macros need nothing from the top.
+
+Metal revision A1
+-----------------
+
+``niter_pfx_1500_a1`` is the 1.5 GHz part with STATUS bits 10:1 (BLOCKED 1 to 10, write one to clear), made in the masks from V1 to M5 on the routed speed grade. Nothing else differs from ``niter_pfx_1500``: the ports, the port budgets, the latency in cycles, the credit rules, every other register, the exceptions above, the die, core, pin shapes, layers and pin order, and every cell and its place. Sign-off proves the base layers, pins, pin order and outline equal to the speed grade's routed DEF, and the masks from V5 to M9 unchanged. ``make a1-views`` writes its views, named ``niter_pfx_1500_a1``, into ``build/a1/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``niter_pfx_1500``
+     - ``niter_pfx_1500_a1``
+   * - STATUS bits 10:1
+     - read zero, ignore writes
+     - BLOCKED 1 to 10 (interface specification, section "STATUS at revision A1")
+   * - masks
+     - as released
+     - V1, M2, V2, M3, V3, M4, V4 and M5 changed; M1 and V5 to M9 unchanged
+   * - setup, SS / TT / FF
+     - +48.0 / +147.8 / +185.5 ps
+     - -307.2 / +28.6 / +185.6 ps: misses at SS (signoff/pending)
+   * - hold, SS / TT / FF
+     - +20.2 / +12.7 / +6.6 ps
+     - +20.7 / +13.2 / +7.4 ps
+   * - power at the workload, TT (sign-off)
+     - 236.0 mW
+     - 236.0 mW
+   * - static IR drop at the workload, VDD / VSS (sign-off)
+     - 1.32% / 1.45%
+     - 1.45% at the worse rail
+   * - core clock insertion delay, SS / TT / FF
+     - 255 / 190 / 156 ps
+     - unchanged (the tree is A0's)
+
+The timing model differs from A0's only where the revision's wires load a released net: the read data path of APB reads, the write strobe and the event count registers. A top that holds A0 can take A1 in its place without a change of floorplan, power grid or clock tree, and its software reads BLOCKED in STATUS instead of polling ten counters. The revision is not signed off: it misses setup and the slew limit at SS inside the block, on paths that end at its new registers, the read data register and the event counters, and meets them at TT and FF (run record "Metal revision A1"). A top that needs the 1.5 GHz part at SS takes A0.
 
 Credits
 -------

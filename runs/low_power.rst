@@ -25,6 +25,8 @@ One layout was built, from synthesis at 709 ps with the frozen level's flow and 
 
     macro clocks: 0 buffers and 32 gates at 16 channel mouths
 
+The line counts the stage's own buffers. The tree builder then gave each of the 32 gated clocks a tree of one BUFx12 after the gate (``clkbuf_0_*`` in the final netlist), so each macro's clock pin is driven by a buffer behind its gate.
+
 .. list-table::
    :header-rows: 1
 
@@ -371,7 +373,42 @@ Peak at line rate
      - 1.269% / 1.394%, at the same macros as at the workload
      - 0.863% / 0.948%
 
-The grid analysis (``scripts/peak_ir.tcl``) sets each instance's power, feeds each net at its M9 pin shapes (53 for VDD, 51 for VSS) and takes the layers' resistance from the kit's script up to M7 and from the extraction rules for M8 and M9. At the workload's power it gives sign-off's own drops to the third decimal, which is the calibration. With the cells' Liberty loaded in the same session the solver gave other drops for the same instance powers (47% at the workload), so the analysis reads no Liberty. The cells draw nearly four times their workload figure at line rate, so the peak lies near 199 mW, not near the 170 mW of the plan's first estimate. The bench has no phase of four-DW PASID requests with TPH, so their cells' power is taken from the minimum-size phase, and the grid analysis spreads the clock energy over every macro at half rate. Each bad input of the three scripts (a truncated instance table, a report without its power figure, a missing VCD, a limits file without macro figures, a window that stops before it starts) stops its script with an error.
+The grid analysis (``scripts/peak_ir.tcl``) sets each instance's power, feeds each net at its M9 pin shapes (53 for VDD, 51 for VSS) and takes the layers' resistance from the kit's script up to M7 and from the extraction rules for M8 and M9. At the workload's power it gives sign-off's own drops to the third decimal, which is the calibration. With the cells' Liberty loaded in the same session the solver gave other drops for the same instance powers (47% at the workload), so the analysis reads no Liberty. The cells draw nearly four times their workload figure at line rate, so the peak lies near 199 mW, not near the 170 mW of the plan's first estimate. In this first run the bench had no phase of four-DW PASID requests with TPH, so their cells' power was taken from the minimum-size phase, and the grid analysis spread the clock energy over every macro at half rate; section Peak with the requests phase gives the later run. Each bad input of the three scripts (a truncated instance table, a report without its power figure, a missing VCD, a limits file without macro figures, a window that stops before it starts) stops its script with an error.
+
+Peak with the requests phase
+----------------------------
+
+A later run added the plan's own peak case as a second phase (tests/cases/pasid_tph_peak_tb.sv): after programming 8 functions, one PASID per way for each and 16 steering entries over APB, it sends 400 beats back to back, each of four 4-DW memory reads with a PASID prefix and TH set, and checks every output TLP against the model. ``make lp-power-peak`` ran it on the same final netlist, with a window of 389 cycles (11,141.1 ns to 11,416.9 ns) that carries a beat in and a beat out in every cycle, four threads, 32 minutes for both phases and their grid analyses. 1,560 of the 1,600 requests were checked without error; the other 40 were still in flight when the window closed.
+
+.. code-block:: text
+
+    window: chip enables high in 16.00 macros a cycle, clocks in 16.00
+    estimate standard cells, clock tree and gates     11.120 mW
+    estimate standard cells, sequential               23.753 mW
+    estimate standard cells, combinational            12.324 mW
+    estimate standard cells                           47.197 mW
+    estimate peak total                               200.488 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (estimate)
+     - Minimum-size TLPs
+     - Requests with a PASID prefix and TPH
+   * - standard cells
+     - 46.3 mW
+     - 47.2 mW
+   * - macros' clock and other pins
+     - 60.7 mW, half the macros in every cycle
+     - 61.2 mW, as simulated
+   * - total
+     - 199.1 mW
+     - 200.5 mW
+   * - grid analysis at that power, VDD / VSS
+     - 0.863% / 0.948%
+     - 1.274% / 2.055% (8.92 mV / 14.39 mV)
+
+Both PASID ways and steering bank 0 of every lane are enabled in every cycle (two clock edges a cycle each, about 3.95 mW), each function bank in 22.4% to 27.8% of the cycles, and steering bank 1 never, because a four-DW request has no room for the extended steering tag. The worst VSS drop is not at a macro. It lies in an island of short rows in the south pin gap (x from 134.4 to 144.2 um), whose rails reach the grid through a single via stack to the M9 stripe at x = 139.86 um, because the M8 straps stop at the gap. The clock gates of both PASID ways of lanes 2 and 3 and the BUFx12 after each sit in that island and switch in every cycle of this phase, about 0.2 mW in all, which through one stack a rail gives 14 mV. The drop stays within the 3% limit and leaves the top 0.94% on VSS, less than the ECO database's 1.61%. The ECO database's and the frozen level's line-rate figures were not run again with the new phase.
 
 Not checked
 -----------
