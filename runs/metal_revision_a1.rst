@@ -169,6 +169,111 @@ The stage used 100 spare cells, listed by group, cell and function in ``build/a1
      - none
      - all
 
+The list, as the stage wrote it:
+
+.. code-block:: text
+
+    spare_lane2_0      NAND2x1  STATUS address, inverted
+    spare_lane2_10     INVx1    STATUS address
+    spare_lane2_1      NAND2x1  STATUS write strobe, inverted
+    spare_lane2_12     BUFx2    STATUS write strobe fan-out
+    spare_lane2_13     BUFx2    STATUS address fan-out to the groups that join their read data
+    spare_grid01_6     XOR2x1   STATUS write strobe repeater for grid00 grid10 grid11
+    spare_grid12_6     XOR2x1   STATUS write strobe repeater for edit2 grid21
+    spare_lane2_2      NAND2x1  constant one (both inputs on the group's tie)
+    spare_grid00_10    SDFHx1   BLOCKED 1 register, inverted
+    spare_grid00_4     AOI22x1  BLOCKED 1 hold, inverted
+    spare_grid00_0     NAND2x1  BLOCKED 1 event bits 1:0
+    spare_grid00_1     NAND2x1  BLOCKED 1 event bit 2 or hold
+    spare_grid00_5     OAI22x1  BLOCKED 1 next state, inverted
+    spare_grid00_7     INVx1    BLOCKED 1, inverted
+    spare_lane2_4      NOR2x1   BLOCKED 1 read term
+    spare_lane2_11     INVx1    BLOCKED 1 read data, inverted
+    spare_lane2_5      NOR2x1   BLOCKED 1 read join
+    spare_edit2_10     SDFHx1   BLOCKED 2 register, inverted
+    spare_edit2_4      AOI22x1  BLOCKED 2 hold, inverted
+    spare_edit2_0      NAND2x1  BLOCKED 2 event bits 1:0
+    spare_edit2_1      NAND2x1  BLOCKED 2 event bit 2 or hold
+    spare_edit2_5      OAI22x1  BLOCKED 2 next state, inverted
+    spare_edit2_7      INVx1    BLOCKED 2, inverted
+    spare_lane2_6      NOR2x1   BLOCKED 2 read term
+    spare_grid02_6     XOR2x1   BLOCKED 2 read data, inverted (with a constant one)
+    spare_lane2_7      NOR2x1   BLOCKED 2 read join
+    spare_grid02_10    SDFHx1   BLOCKED 3 register, inverted
+    spare_grid02_4     AOI22x1  BLOCKED 3 hold, inverted
+    spare_grid02_0     NAND2x1  BLOCKED 3 event bits 1:0
+    spare_grid02_1     NAND2x1  BLOCKED 3 event bit 2 or hold
+    spare_grid02_5     OAI22x1  BLOCKED 3 next state, inverted
+    spare_grid02_7     INVx1    BLOCKED 3, inverted
+    spare_grid02_2     NOR2x1   BLOCKED 3 read term
+    spare_grid02_8     INVx1    BLOCKED 3 read data, inverted
+    spare_grid02_3     NOR2x1   BLOCKED 3 read join
+    spare_grid02_9     BUFx2    BLOCKED 3 read data driver
+    spare_grid12_10    SDFHx1   BLOCKED 4 register, inverted
+    spare_grid12_4     AOI22x1  BLOCKED 4 hold, inverted
+    spare_grid12_0     NAND2x1  BLOCKED 4 event bits 1:0
+    spare_grid12_1     NAND2x1  BLOCKED 4 event bit 2 or hold
+    spare_grid12_5     OAI22x1  BLOCKED 4 next state, inverted
+    spare_grid12_7     INVx1    BLOCKED 4, inverted
+    spare_grid12_2     NOR2x1   BLOCKED 4 read term
+    spare_grid12_8     INVx1    BLOCKED 4 read data, inverted
+    spare_grid12_3     NOR2x1   BLOCKED 4 read join
+    spare_grid12_9     BUFx2    BLOCKED 4 read data driver
+    spare_grid21_10    SDFHx1   BLOCKED 5 register, inverted
+    spare_grid21_4     AOI22x1  BLOCKED 5 hold, inverted
+    spare_grid21_0     NAND2x1  BLOCKED 5 event bits 1:0
+    spare_grid21_1     NAND2x1  BLOCKED 5 event bit 2 or hold
+    spare_grid21_5     OAI22x1  BLOCKED 5 next state, inverted
+    spare_grid21_7     INVx1    BLOCKED 5, inverted
+    spare_lane2_9      AO22x1   BLOCKED 5 read join
+    spare_grid10_10    SDFHx1   BLOCKED 6 register, inverted
+    spare_grid10_4     AOI22x1  BLOCKED 6 hold, inverted
+    spare_grid10_0     NAND2x1  BLOCKED 6 event bits 1:0
+    spare_grid10_1     NAND2x1  BLOCKED 6 event bit 2 or hold
+    spare_grid10_5     OAI22x1  BLOCKED 6 next state, inverted
+    spare_grid10_7     INVx1    BLOCKED 6, inverted
+    spare_lane2_8      AO22x1   BLOCKED 6 read join
+    spare_grid11_10    SDFHx1   BLOCKED 7 register, inverted
+    spare_grid11_4     AOI22x1  BLOCKED 7 hold, inverted
+    spare_grid11_0     NAND2x1  BLOCKED 7 event bits 1:0
+    spare_grid11_1     NAND2x1  BLOCKED 7 event bit 2 or hold
+    spare_grid11_5     OAI22x1  BLOCKED 7 next state, inverted
+    spare_grid11_7     INVx1    BLOCKED 7, inverted
+    spare_grid11_2     NOR2x1   BLOCKED 7 read term
+    spare_grid11_8     INVx1    BLOCKED 7 read data, inverted
+    spare_grid11_3     NOR2x1   BLOCKED 7 read join
+    spare_grid11_9     BUFx2    BLOCKED 7 read data driver
+    spare_edit0_10     SDFHx1   BLOCKED 8 register, inverted
+    spare_edit0_4      AOI22x1  BLOCKED 8 hold, inverted
+    spare_edit0_0      NAND2x1  BLOCKED 8 event bits 1:0
+    spare_edit0_1      NAND2x1  BLOCKED 8 event bit 2 or hold
+    spare_edit0_5      OAI22x1  BLOCKED 8 next state, inverted
+    spare_edit0_7      INVx1    BLOCKED 8, inverted
+    spare_edit0_2      NOR2x1   BLOCKED 8 read term
+    spare_edit0_8      INVx1    BLOCKED 8 read data, inverted
+    spare_edit0_3      NOR2x1   BLOCKED 8 read join
+    spare_edit0_9      BUFx2    BLOCKED 8 read data driver
+    spare_grid03_10    SDFHx1   BLOCKED 9 register, inverted
+    spare_grid03_4     AOI22x1  BLOCKED 9 hold, inverted
+    spare_grid03_0     NAND2x1  BLOCKED 9 event bits 1:0
+    spare_grid03_1     NAND2x1  BLOCKED 9 event bit 2 or hold
+    spare_grid03_5     OAI22x1  BLOCKED 9 next state, inverted
+    spare_grid03_7     INVx1    BLOCKED 9, inverted
+    spare_grid03_2     NOR2x1   BLOCKED 9 read term
+    spare_grid03_8     INVx1    BLOCKED 9 read data, inverted
+    spare_grid03_3     NOR2x1   BLOCKED 9 read join
+    spare_grid03_9     BUFx2    BLOCKED 9 read data driver
+    spare_grid01_10    SDFHx1   BLOCKED 10 register, inverted
+    spare_grid01_4     AOI22x1  BLOCKED 10 hold, inverted
+    spare_grid01_0     NAND2x1  BLOCKED 10 event bits 1:0
+    spare_grid01_1     NAND2x1  BLOCKED 10 event bit 2 or hold
+    spare_grid01_5     OAI22x1  BLOCKED 10 next state, inverted
+    spare_grid01_7     INVx1    BLOCKED 10, inverted
+    spare_grid01_2     NOR2x1   BLOCKED 10 read term
+    spare_grid01_8     INVx1    BLOCKED 10 read data, inverted
+    spare_grid01_3     NOR2x1   BLOCKED 10 read join
+    spare_grid01_9     BUFx2    BLOCKED 10 read data driver
+
 Wires
 -----
 
@@ -194,7 +299,39 @@ Wires
      - 974.4 um
      - 1,817.0 um
 
-The new wire lies on M2 (522.9 um), M3 (632.2 um), M4 (2,073.9 um) and M5 (1,351.0 um). The eight read data nets with wires on M6 and M7 lost their first via and their M2 and M3 wires at the multiplexer pin and keep the rest. The longest new nets are the select (193.8 um) and the strobe (158.9 um) from lane2.
+The new wire lies on M2 (522.9 um), M3 (632.2 um), M4 (2,073.9 um) and M5 (1,351.0 um). The eight read data nets with wires on M6 and M7 lost their first via and their M2 and M3 wires at the multiplexer pin and keep the rest. The longest new nets are the select (193.8 um) and the strobe (158.9 um) from lane2. The read data nets that were cut keep their wires from M4 up and gain a branch from their driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (bit)
+     - Wire before
+     - Wire after, kept and branch
+   * - ``_035430_`` (2)
+     - 28.6 um
+     - 58.7 um
+   * - ``_035431_`` (4)
+     - 27.3 um
+     - 82.5 um
+   * - ``_035785_`` (5)
+     - 30.9 um
+     - 81.8 um
+   * - ``_034494_`` (6)
+     - 25.6 um
+     - 67.7 um
+   * - ``_034502_`` (7)
+     - 28.8 um
+     - 86.3 um
+   * - ``_035433_`` (8)
+     - 28.6 um
+     - 68.6 um
+   * - ``_050865_`` (9)
+     - 29.3 um
+     - 97.9 um
+   * - ``_035436_`` (10)
+     - 32.2 um
+     - 55.7 um
+
 
 Timing
 ------
@@ -242,7 +379,7 @@ The adder's worst path runs from the event count bit 0 of reason 2, whose A0 sla
 Scan
 ----
 
-Each used flip-flop is spliced between two chain flip-flops of its own clock leaf, and takes its scan enable from a chain flip-flop of that leaf. The stage timed shift hold at FF at the 20 spliced scan inputs before the route, from the placement: the worst keeps +9.3 ps (``u_edit.u_offset.residue_starts[3]`` into ``spare_edit0_10/SI``), the others +22.5 ps or more. ``make a1-check-scan`` traced and shifted every chain of the routed netlist with the list of used spares:
+Each used flip-flop is spliced between two chain flip-flops of its own clock leaf, and takes its scan enable from a chain flip-flop of that leaf. The stage timed shift hold at FF at the 20 spliced scan inputs before the route, from the placement: the worst keeps +9.3 ps (``u_edit.u_offset.residue_starts[3]`` into ``spare_edit0_10/SI``), the others +22.5 ps or more. On the routed layout, with sign-off's FF parasitics in the shift mode, the worst keeps +9.5 ps at the same input and the others +22.1 ps or more. ``make a1-check-scan`` traced and shifted every chain of the routed netlist with the list of used spares:
 
 .. code-block:: text
 
