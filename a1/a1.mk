@@ -283,9 +283,12 @@ CI_A1_LAYOUT_CHECKS = frozen,placement,macros,grid,routing,slack
 ci-a1-source: a1-source
 	signoff run $(A1_SIGNOFF_CONFIG) --only $(CI_ECO_SOURCE_CHECKS) --out $(SIGNOFF_DIR)/ci_a1_source
 
+# the equivalence checker gives this level no answer within its hour (signoff/pending), so CI gives it ten minutes
+CI_A1_EQUIV_WALL_S = 600
+
 ci-a1-layout: ci-lp-layout a1
 	$(MAKE) a1-check-floorplan a1-check-masks
-	@$(MAKE) a1-equiv || { grep -q "^a1-equiv " signoff/pending && echo "a1-equiv: open, as signoff/pending lists it"; }
+	@$(MAKE) EQUIV_WALL_S=$(CI_A1_EQUIV_WALL_S) a1-equiv || { grep -q "^a1-equiv " signoff/pending && echo "a1-equiv: open, as signoff/pending lists it"; }
 	signoff run $(A1_SIGNOFF_CONFIG) --early $(A1_PNR_DIR)/final.def --out $(SIGNOFF_DIR)/a1_early
 	signoff run $(A1_SIGNOFF_CONFIG) --only $(CI_A1_LAYOUT_CHECKS) --out $(SIGNOFF_DIR)/ci_a1_layout
 
