@@ -53,6 +53,11 @@ A1_LIBERTY = $(filter %_RVT_TT_nldm_211120.lib.gz %_RVT_TT_nldm_220122.lib.gz %_
 A1_ROUTE_SETTINGS = REVISION_BOTTOM_LAYER=M2 REVISION_TOP_LAYER=M5
 $(shell mkdir -p $(A1_PNR_DIR)/stamps)
 
+# A0's routed files come from the speed grade's make; a make that builds the speed grade itself has its own rules
+ifneq ($(PNR_DIR),$(GRADE_PNR_DIR))
+$(A0_DIR)/final.v $(A0_DIR)/final.def $(A0_DIR)/final.gds: grade ;
+endif
+
 $(eval $(call stamp,a1_plan,$(A0_DIR)/final.v $(A0_DIR)/final.def scripts/revision_plan.py,$(A1_LIBERTY),$(A1_PNR_DIR)/stamps))
 
 $(A1_PLAN): $(A1_PNR_DIR)/stamps/a1_plan.sum
