@@ -1,9 +1,3 @@
-"""Compares the drawn masks of two GDS files, merged and flat: the area of their difference on each metal and via.
-
-Environment: MASK_START (GDS), MASK_FINAL (GDS), MASK_HELD (masks that must not differ), MASK_THREADS.
-Prints one line a mask and a verdict; a held mask that differs fails.
-"""
-
 import os
 import sys
 

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""DEF edits of the metal revision A1.
-
-cut:    copies the routed DEF and takes off each kept net's wires on M2 to M5 that lead to a pin the net loses
-splice: writes the revision's DEF: the routed DEF with the pins of the edited DEF and, for each changed or new
-         net, the wires that the router drew for it (and for a kept net, its remaining wires and its branch)
-"""
-
 import argparse
 import re
 import sys

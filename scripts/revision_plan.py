@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Connection plan of the metal revision A1: STATUS bits 10:1 built from the speed grade's spare cells.
-
-Reads the routed speed grade (netlist and DEF) and the cell functions of the kit's Liberty, finds the
-nets that the change taps by their function, and writes the connections as Tcl for the layout stage,
-with the list of the spares used.
-"""
-
 import argparse
 import collections
 import glob
