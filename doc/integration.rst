@@ -181,7 +181,7 @@ Metal revision A1
      - 255 / 190 / 156 ps
      - unchanged (the tree is A0's)
 
-The timing model differs from A0's only where the revision's wires load a released net: the read data path of APB reads, the write strobe and the event count registers. A top that holds A0 can take A1 in its place without a change of floorplan, power grid or clock tree, and its software reads BLOCKED in STATUS instead of polling ten counters. The revision is not signed off: it misses setup and the slew limit at SS inside the block, on paths that end at its new registers, the read data register and the event counters, and meets them at TT and FF (run record "Metal revision A1"). A top that needs the 1.5 GHz part at SS takes A0.
+Its views are written from its own routed database. The revision's new and changed nets run between registers inside the block, from the register block's access, event count and reset registers to the new registers and the read data register, so no path at a port gains a gate. A top that holds A0 can take A1 in its place without a change of floorplan, power grid or clock tree, and its software reads BLOCKED in STATUS instead of polling ten counters. The revision is not signed off: it misses setup and the slew limit at SS inside the block, on paths that end at its new registers, the read data register and the event counters, and meets them at TT and FF (run record "Metal revision A1"). A top that needs the 1.5 GHz part at SS takes A0.
 
 Credits
 -------
