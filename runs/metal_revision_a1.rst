@@ -109,7 +109,7 @@ The setup and slew rows of signoff/pending were written while the run was under 
      - none, pass, pass
      - none (112 of 560 windows), pass, pass
 
-The project's checks at this level pass: ``make a1-check-scan``, ``a1-check-reset-x`` (RTL, A1 synthesis and routed netlist), ``a1-check-targets`` (port registers within 8.0 ps at SS, R6 +77.5 ps at SS), ``a1-check-floorplan`` and ``a1-check-masks``. ``make a1-views`` wrote the views into ``build/a1/views``.
+The project's checks at this level pass: ``make a1-check-scan``, ``a1-check-reset-x`` (RTL, A1 synthesis and routed netlist), ``a1-check-targets`` (port registers within 8.0 ps at SS, R6 +77.5 ps at SS), ``a1-check-floorplan`` and ``a1-check-masks``. ``make a1-views`` wrote the views into ``build/a1/views``. The routed DEF's MD5 is ``356b16d30634799f9eef18f2e50eee34``, and the stage run by CI on a clean checkout with an empty build folder gave the same file, with the same two passes (40 markers, then none).
 
 Masks
 -----
