@@ -49,3 +49,7 @@ The sdc, constrained and exceptions checks share one audit of every path in both
      - ``26384ea``
      - 56 min 40 s
      - pass: the parts above, and the low-power part's source checks, its flow to GDS, early run, floorplan, target and equivalence checks and its layout run with the frozen comparison of pins and outline, after the speed grade's; routed DEFs of all four levels as in the runs of main (the low-power part's ``ede6a311``)
+   * - clean checkout, five levels, alone on the machine, empty HOME (``.ci/run``)
+     - ``b847b54``
+     - 78 min 44 s
+     - pass: the parts above, and the metal revision's source checks, its stage on the speed grade's rebuilt layout (two route passes, 40 markers then none), floorplan and scan check with the list of spares, mask comparison, ten minutes of the equivalence checker (no answer, open as signoff/pending lists), early run and layout run with the frozen comparison (open: frozen M1 and setup, as listed); routed DEFs of all five levels as on main (the metal revision's ``356b16d3``)
