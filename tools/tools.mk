@@ -70,6 +70,7 @@ comma = ,
 space = $(subst x,,x x)
 EQUIV_THREADS = 8
 EQUIV_WALL_S = 3600
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 
 # $(1): netlist; proved in the real folder behind build, since the checker refuses links and inputs in its own folder
 define prove_equal
@@ -78,7 +79,7 @@ $(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --r
   --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
 tclsh tools/drop_ports.tcl $(1) $(EQUIV_DIR)/netlist.v scan_out
 sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))'))|" \
-  -e 's|@EQUIV@|$(EQUIV_DIR:build/%=%)|g' -e 's|@STAGES@|$(SYNTH_DIR:build/%=%)/stages|' \
+  -e 's|@EQUIV@|$(EQUIV_DIR:build/%=%)|g' -e 's|@STAGES@|$(EQUIV_HINTS:build/%=%)|' \
   -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 cd $(realpath build) && $(EQCHECK) --config $(EQUIV_DIR:build/%=%)/job.yaml > $(EQUIV_DIR:build/%=%)/eqcheck.log 2>&1 \
   || { tail -20 $(EQUIV_DIR:build/%=%)/eqcheck.log; exit 1; }
