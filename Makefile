@@ -63,7 +63,7 @@ synth: $(NETLIST)
 
 # layout
 STAGES = floorplan place cts route repair finish
-STAGE_SCRIPTS = $(foreach stage,$(STAGES) views eco revision revision_hold revision_finish revision_check,flow/$(stage).tcl)
+STAGE_SCRIPTS = $(foreach stage,$(STAGES) views eco revision revision_hold revision_finish revision_check revision_taps,flow/$(stage).tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 LAYOUT_INPUTS = $(FLOW_HELPERS) $(wildcard $(PNR_HOOKS)/*.tcl) flow/config.mk $(LEVEL_CONFIG) $(FUNC_SDC) $(SHIFT_SDC)
 LAYOUT_SETTINGS = $(LAYOUT_TOOL) $(LAYOUT_VALUES)

@@ -58,10 +58,22 @@ ifneq ($(PNR_DIR),$(GRADE_PNR_DIR))
 $(A0_DIR)/final.v $(A0_DIR)/final.def $(A0_DIR)/final.gds: grade ;
 endif
 
-$(eval $(call stamp,a1_plan,$(A0_DIR)/final.v $(A0_DIR)/final.def scripts/revision_plan.py,$(A1_LIBERTY),$(A1_PNR_DIR)/stamps))
+# A0's setup slack at the slow corner from each register that the revision may tap and into each read data
+# register, which the plan weighs against the load of a tap's wire and the round trip of a read join
+A1_TAP_SLACK = $(A1_PNR_DIR)/tap_slack.tsv
+A1_TAP_REGISTERS = u_regs.g_count*.g_counter.increment* u_regs.access_wdata*
+A1_READ_REGISTERS = u_regs.rdata*
+
+$(A1_TAP_SLACK): $(A0_DIR)/final.def flow/revision_taps.tcl
+	$(call run_layout,revision_taps,tap_slack,REVISION_START_DEF=$< REVISION_SDC=$(PNR_SDC_1500) \
+	  REVISION_TAP_REGISTERS='$(A1_TAP_REGISTERS)' \
+	  REVISION_READ_REGISTERS='$(A1_READ_REGISTERS)' REVISION_TAP_SLACK=$@,$(A1_PNR_DIR))
+	@tail -1 $(A1_PNR_DIR)/tap_slack.log
+
+$(eval $(call stamp,a1_plan,$(A0_DIR)/final.v $(A0_DIR)/final.def $(A1_TAP_SLACK) scripts/revision_plan.py,$(A1_LIBERTY),$(A1_PNR_DIR)/stamps))
 
 $(A1_PLAN): $(A1_PNR_DIR)/stamps/a1_plan.sum
-	python3 scripts/revision_plan.py $(A0_DIR)/final.v $(A0_DIR)/final.def --liberty $(A1_LIBERTY) \
+	python3 scripts/revision_plan.py $(A0_DIR)/final.v $(A0_DIR)/final.def --liberty $(A1_LIBERTY) --tap-slack $(A1_TAP_SLACK) \
 	  --tcl $@ --spares $(A1_SPARES) --report $(A1_PNR_DIR)/revision_plan.txt > $(A1_PNR_DIR)/revision_plan.log \
 	  || { tail -5 $(A1_PNR_DIR)/revision_plan.log; exit 1; }
 	@grep -E "^(tap|grid groups|lane group|spares used)" $(A1_PNR_DIR)/revision_plan.txt
@@ -235,8 +247,28 @@ a1-check-floorplan-spare-tied-fault: a1
 
 a1-checks: a1-check-scan a1-check-reset-x a1-check-targets a1-check-floorplan a1-check-masks
 
-a1-equiv: a1
-	$(A1_MAKE) equiv
+# the equivalence checker's search is guided by the stages of the revision's synthesis, in which each BLOCKED
+# register names the spare flip-flop that holds it
+A1_EQUIV_HINTS = $(A1_DIR)/equiv_hints
+
+$(A1_EQUIV_HINTS)/ladder.txt: $(A1_SPARES) $(A1_PNR_DIR)/final.v tools/spare_ladder.py | a1-synth
+	python3 tools/spare_ladder.py $(A1_SPARES) $(A1_PNR_DIR)/final.v $(A1_DIR)/synth/stages $(A1_EQUIV_HINTS)
+
+a1-equiv: a1 $(A1_EQUIV_HINTS)/ladder.txt
+	$(A1_MAKE) EQUIV_HINTS=$(A1_EQUIV_HINTS) equiv
+
+# a copy of the routed netlist in which two BLOCKED registers trade their data inputs: must not prove equal
+A1_EQUIV_FAULT_DIR = $(A1_DIR)/equiv_fault
+
+a1-equiv-fault: a1 $(A1_EQUIV_HINTS)/ladder.txt
+	@mkdir -p $(A1_EQUIV_FAULT_DIR)
+	@first=$$(awk -F'\t' '$$4 ~ /^BLOCKED [0-9]+ register/ {print $$2}' $(A1_SPARES) | sed -n 1p); \
+	second=$$(awk -F'\t' '$$4 ~ /^BLOCKED [0-9]+ register/ {print $$2}' $(A1_SPARES) | sed -n 2p); \
+	python3 tests/cases/swap_spare_inputs.py $(A1_PNR_DIR)/final.v $(A1_EQUIV_FAULT_DIR)/swapped.v $$first $$second; \
+	if $(A1_MAKE) EQUIV_HINTS=$(A1_EQUIV_HINTS) EQUIV_DIR=$(A1_DIR)/equiv_swapped EQUIV_NETLIST=$(A1_EQUIV_FAULT_DIR)/swapped.v \
+	  EQUIV_WALL_S=$(A1_EQUIV_FAULT_WALL_S) equiv > $(A1_EQUIV_FAULT_DIR)/equiv.log 2>&1; then \
+	  echo "a1-equiv-fault: FAIL, $$first and $$second with swapped data inputs were proved equal"; exit 1; \
+	else echo "a1-equiv-fault: pass, $$first and $$second with swapped data inputs are not proved equal"; fi
 
 a1-views: a1
 	$(A1_MAKE) views
@@ -251,11 +283,13 @@ a1-signoff: a1
 	@status=0; \
 	signoff run $(A1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(A1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) a1-checks || status=1; \
-	$(MAKE) a1-equiv || { grep -q "^a1-equiv " signoff/pending && echo "a1-equiv: open, as signoff/pending lists it"; } || status=1; \
+	$(MAKE) a1-equiv || status=1; \
 	$(MAKE) a1-views || status=1; \
 	exit $$status
 
-.PHONY: $(A1_SCAN_SPARE_FAULTS) $(A1_FLOORPLAN_SPARE_FAULTS)
+A1_EQUIV_FAULT_WALL_S = 1500
+
+.PHONY: $(A1_SCAN_SPARE_FAULTS) $(A1_FLOORPLAN_SPARE_FAULTS) a1-equiv-fault
 .PHONY: a1-check-masks a1-check-masks-fault a1-check-scan a1-check-reset-x a1-check-targets a1-targets-run a1-check-floorplan a1-checks a1-equiv a1-views a1-picture a1-signoff
 
 # timing figures of the signed-off revision at each corner, its new paths and the counters' adder among them
@@ -270,8 +304,8 @@ a1-figures:
 	  FIGURES_ODB=$(A1_SIGNOFF_OUT)/layout/final.odb FIGURES_SPEF=$(A1_SIGNOFF_OUT)/parasitics/$$corner.spef \
 	  FIGURES_SDC=$(PNR_SDC_1500) FIGURES_CORNER=$$corner FIGURES_PATHS=100 FIGURES_THREADS=$(CHECK_THREADS) \
 	  FIGURES_DECISION='g_lane*.u_lane.decision6*' FIGURES_LOOKUP='g_lane*.u_lane.*' \
-	  FIGURES_REVISION='a1_blocked*' FIGURES_REVISION_STROBE=a1_status_clear_n_buffered \
-	  FIGURES_REVISION_SELECT=a1_status_select_n_buffered FIGURES_REVISION_ADDER='u_regs.g_count*.g_counter.value*' \
+	  FIGURES_REVISION='a1_blocked*' FIGURES_REVISION_STROBE='a1_status_clear*' \
+	  FIGURES_REVISION_SELECT='a1_status_select*' FIGURES_REVISION_ADDER='u_regs.g_count*.g_counter.value*' \
 	  FIGURES_TSV=$(A1_FIGURES_DIR)/spread_$$corner.tsv \
 	  openroad -no_init -exit scripts/timing_figures.tcl > $(A1_FIGURES_DIR)/$$corner.log 2>&1 \
 	    || { tail -5 $(A1_FIGURES_DIR)/$$corner.log; exit 1; }; \
@@ -288,12 +322,9 @@ CI_A1_LAYOUT_CHECKS = frozen,placement,macros,grid,routing,slack
 ci-a1-source: a1-source
 	signoff run $(A1_SIGNOFF_CONFIG) --only $(CI_ECO_SOURCE_CHECKS) --out $(SIGNOFF_DIR)/ci_a1_source
 
-# the equivalence checker gives this level no answer within its hour (signoff/pending), so CI gives it ten minutes
-CI_A1_EQUIV_WALL_S = 600
-
 ci-a1-layout: ci-lp-layout a1
 	$(MAKE) a1-check-floorplan a1-check-masks
-	@$(MAKE) EQUIV_WALL_S=$(CI_A1_EQUIV_WALL_S) a1-equiv || { grep -q "^a1-equiv " signoff/pending && echo "a1-equiv: open, as signoff/pending lists it"; }
+	$(MAKE) a1-equiv
 	signoff run $(A1_SIGNOFF_CONFIG) --early $(A1_PNR_DIR)/final.def --out $(SIGNOFF_DIR)/a1_early
 	signoff run $(A1_SIGNOFF_CONFIG) --only $(CI_A1_LAYOUT_CHECKS) --out $(SIGNOFF_DIR)/ci_a1_layout
 

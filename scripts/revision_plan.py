@@ -17,9 +17,19 @@ NAND_A, NAND_B, NOR_A, NOR_B, AOI, OAI, XOR, INV_A, INV_B, BUF, FLOP, FLOP_B = r
 # index of each cell in a lane group, in the order of SPARE_CELLS
 LANE_NAND = [0, 1, 2, 3]
 LANE_INV = [10, 11]
+LANE_NOR = [4, 5, 6, 7]
+LANE_AO22 = [8, 9]
 LANE_BUF = [12, 13]
+LANE_JOINS = 4
 
 SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL", "ICG", "TAP", "FILL", "DECAP")
+
+# setup slack at SS that a tap's wire costs its register, and that a read join costs the read data register, in
+# place by its distance from the register or beside it in the lane group, from layouts E and F
+TAP_PS_PER_UM = 1.2
+READ_JOIN_PS = 100
+READ_JOIN_PS_PER_UM = 2.1
+LANE_JOIN_PS = 110
 
 # a changed net with at least this many loads keeps its wires (routed anew, the write decode's pin access
 # left a corner spacing marker that no blockage removed)
@@ -35,6 +45,7 @@ def parse_args():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--spares", required=True)
+    parser.add_argument("--tap-slack", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--vectors", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
@@ -362,11 +373,42 @@ def main():
         taps[reason].update({"mux": mux, "mux_pin": pin, "read_net": net, "polarity": polarity})
         say(f"reason {reason}: read data {net} into {mux}/{pin} ({base_cell(mux_cell)}, {polarity}, agreement {max(same, inverted)} of {width})")
 
-    # one reason a group: the assignment that keeps the taps nearest, by exhaustive search over swaps
+    # one reason a group: the assignment whose taps and read joins cost the released registers the least slack,
+    # then the one that keeps taps and read data nearest, by search over swaps; the read data of the groups
+    # farthest from the read data registers are joined beside them, from the lane group
+    tap_slack = {}
+    for line in open(args.tap_slack).read().splitlines()[1:]:
+        register, slack = line.split("\t")
+        tap_slack[register] = float(slack)
+    for reason in REASONS:
+        for register in [netlist.drivers[net][0] for net in taps[reason]["counts"] + [taps[reason]["data"]]] + [taps[reason]["read_flop"]]:
+            if register not in tap_slack:
+                sys.exit(f"no slack for the register {register}")
+    mux_centre = (sum(places[taps[r]["mux"]][0] for r in REASONS) / GROUP_COUNT,
+                  sum(places[taps[r]["mux"]][1] for r in REASONS) / GROUP_COUNT)
+    lane_joined_groups = sorted(grid_groups, key=lambda g: -distance(groups[g], mux_centre))[:LANE_JOINS]
+
+    def manhattan(a, b):
+        return (abs(a[0] - b[0]) + abs(a[1] - b[1])) / DEF_UNITS
+
+    def margins(reason, group):
+        registers = [netlist.drivers[net][0] for net in taps[reason]["counts"] + [taps[reason]["data"]]]
+        left = [tap_slack[register] - TAP_PS_PER_UM * manhattan(places[register], groups[group]) for register in registers]
+        if group in lane_joined_groups:
+            join = LANE_JOIN_PS
+        else:
+            join = READ_JOIN_PS + READ_JOIN_PS_PER_UM * manhattan(places[taps[reason]["mux"]], groups[group])
+        left.append(tap_slack[taps[reason]["read_flop"]] - join)
+        return left
+
     def cost(reason, group):
         points = [places[netlist.drivers[net][0]] for net in taps[reason]["counts"]]
         points.append(places[taps[reason]["mux"]])
         return sum(distance(groups[group], point) for point in points)
+
+    def objective(assignment):
+        missed = [max(0.0, -margin) for reason in REASONS for margin in margins(reason, assignment[reason])]
+        return (round(max(missed), 1), round(sum(missed), 1), sum(cost(reason, assignment[reason]) for reason in REASONS))
 
     assignment = dict(zip(REASONS, grid_groups))
     improved = True
@@ -376,11 +418,15 @@ def main():
             for second in REASONS:
                 if first >= second:
                     continue
-                now = cost(first, assignment[first]) + cost(second, assignment[second])
-                swapped = cost(first, assignment[second]) + cost(second, assignment[first])
-                if swapped < now - 1:
-                    assignment[first], assignment[second] = assignment[second], assignment[first]
+                swapped = dict(assignment)
+                swapped[first], swapped[second] = assignment[second], assignment[first]
+                if objective(swapped) < objective(assignment):
+                    assignment = swapped
                     improved = True
+    for reason in REASONS:
+        left = margins(reason, assignment[reason])
+        say(f"reason {reason}: {assignment[reason]}, by the estimate {min(left[:-1]):.1f} ps left at the taps, "
+            f"{left[-1]:.1f} ps at the read data register")
 
     # scan: the chain link whose both ends hang on the spare flip-flop's own clock leaf
     scan_link = {}
@@ -417,14 +463,20 @@ def main():
 
     # read joins beside the read data register, from the lane group, for the bits whose groups lie farthest from
     # it: the read value is late, so it must not travel to a far group and back (first sign-off: -313.8 ps)
-    mux_centre = (sum(places[taps[r]["mux"]][0] for r in REASONS) / GROUP_COUNT,
-                  sum(places[taps[r]["mux"]][1] for r in REASONS) / GROUP_COUNT)
-    by_distance = sorted(REASONS, key=lambda r: -distance(groups[assignment[r]], mux_centre))
-    near_join = {}
-    slots = ["ao22_a", "ao22_b", "nor_inverter", "nor_xor"]
-    for reason in by_distance[:len(slots)]:
-        near_join[reason] = slots.pop(0)
+    slots = ["ao22_a", "ao22_b", "nor", "nand"]
+    lane_joined = sorted((r for r in REASONS if assignment[r] in lane_joined_groups), key=lambda r: taps[r]["polarity"] == "inverted")
+    near_join = dict(zip(lane_joined, slots))
     in_group = [r for r in REASONS if r not in near_join]
+
+    # a group joins its bit by an XOR2 of the read value and select & blocked: with STATUS selected no other
+    # register drives the read data, so the read value is idle there and the XOR2 acts as the OR
+    select_value = cube({**status_low, **status_middle})
+    for reason in in_group:
+        net = taps[reason]["read_net"]
+        idle = mask if taps[reason]["polarity"] == "inverted" else 0
+        if not select_value or (values[net] ^ idle) & select_value:
+            sys.exit(f"reason {reason}: read data {net} is not idle while STATUS is selected")
+    say(f"read data idle while STATUS is selected: reasons {' '.join(str(r) for r in in_group)}")
 
     # the lane group: the STATUS select and the write-one-to-clear strobe
     lane = lane_group
@@ -435,55 +487,62 @@ def main():
     select = use(lane, LANE_INV[0], "STATUS address")
     connect(select, "A", "a1_status_select_n")
     connect(select, "Y", "a1_status_select")
-    clear_n = use(lane, LANE_NAND[1], "STATUS write strobe, inverted")
-    connect(clear_n, "A", write_decode)
-    connect(clear_n, "B", "a1_status_select")
-    connect(clear_n, "Y", "a1_status_clear_n")
-    clear_buffer = use(lane, LANE_BUF[0], "STATUS write strobe fan-out")
-    connect(clear_buffer, "A", "a1_status_clear_n")
-    connect(clear_buffer, "Y", "a1_status_clear_n_buffered")
-    select_buffer = use(lane, LANE_BUF[1], "STATUS address fan-out to the groups that join their read data")
-    connect(select_buffer, "A", "a1_status_select_n")
-    connect(select_buffer, "Y", "a1_status_select_n_buffered")
+    write_n = use(lane, LANE_NAND[3], "decoded write, inverted (both inputs joined)")
+    connect(write_n, "A", write_decode)
+    connect(write_n, "B", write_decode)
+    connect(write_n, "Y", "a1_write_n")
+    clear = use(lane, LANE_NOR[0], "STATUS write strobe")
+    connect(clear, "A", "a1_status_select_n")
+    connect(clear, "B", "a1_write_n")
+    connect(clear, "Y", "a1_status_clear")
     changed.update([decode_low, decode_middle, write_decode])
 
-    # the strobe reaches the near groups from the lane group's buffer, and the far ones through a repeater in the
-    # near group nearest them: its buffer, or its XOR2 with one input on the group's tie where the buffer drives
-    # the group's read data back
+    # the select reaches the groups that join in place through the buffer of the one nearest the lane group,
+    # and those west of the register block through a second buffer there
     lane_place = groups[lane]
-    hub_radius = 55000
-    near_groups = [g for g in grid_groups if distance(groups[g], lane_place) <= hub_radius]
-    strobe_net = {}
-    hubs = {}
-    for reason in REASONS:
-        group = assignment[reason]
-        if group in near_groups:
-            strobe_net[group] = "a1_status_clear_n_buffered"
-            continue
-        hub = min(near_groups, key=lambda g: distance(groups[g], groups[group]))
-        hubs.setdefault(hub, []).append(group)
-        strobe_net[group] = f"a1_status_clear_n_{hub}"
-    for hub in sorted(hubs):
-        reason = next(r for r in REASONS if assignment[r] == hub)
-        if reason in in_group:
-            repeater = use(hub, XOR, f"STATUS write strobe repeater for {' '.join(hubs[hub])}")
-            connect(repeater, "A", "a1_status_clear_n_buffered")
-            connect(repeater, "B", f"spare_{hub}_low")
-        else:
-            repeater = use(hub, BUF, f"STATUS write strobe repeater for {' '.join(hubs[hub])}")
-            connect(repeater, "A", "a1_status_clear_n_buffered")
-        connect(repeater, "Y", f"a1_status_clear_n_{hub}")
-        say(f"strobe repeater {repeater} in {hub} for {' '.join(hubs[hub])}")
+    register_west = min(x for x, _ in register_cells)
+    west = [g for g in grid_groups if groups[g][0] < register_west]
+    east = [g for g in grid_groups if g not in west]
+    joining = [assignment[r] for r in in_group]
+    select_hub = min(joining, key=lambda g: distance(groups[g], lane_place))
+    hub_buffer = use(select_hub, BUF, "STATUS address fan-out to the groups that join in place")
+    connect(hub_buffer, "A", "a1_status_select_n")
+    connect(hub_buffer, "Y", "a1_status_select_n_buffered")
+    select_net = {g: "a1_status_select_n_buffered" for g in joining}
+    joining_west = [g for g in joining if g in west]
+    select_west = None
+    if len(joining_west) > 1:
+        select_west = min(joining_west, key=lambda g: distance(groups[g], groups[select_hub]))
+        west_buffer = use(select_west, BUF, f"STATUS address fan-out to {' '.join(joining_west)}")
+        connect(west_buffer, "A", "a1_status_select_n_buffered")
+        connect(west_buffer, "Y", "a1_status_select_n_west")
+        for group in joining_west:
+            select_net[group] = "a1_status_select_n_west"
+    for group in joining:
+        say(f"select of {group}: {select_net[group]}")
 
-    # a constant one for the XOR2 that inverts a read value beside the register
-    one_needed = "nor_xor" in near_join.values()
-    if one_needed:
-        one = use(lane, LANE_NAND[2], "constant one (both inputs on the group's tie)")
-        connect(one, "A", f"spare_{lane}_low")
-        connect(one, "B", f"spare_{lane}_low")
-        connect(one, "Y", "a1_one")
-    xor_groups = [g for g in sorted(near_groups, key=lambda g: distance(groups[g], mux_centre))
-                  if g not in hubs and any(assignment[r] == g for r in in_group)]
+    # the strobe: the groups west of the register block hang on the two lane buffers, split by bearing from the
+    # lane group, and the others on the buffer of the nearest of them that does not carry the select
+    west.sort(key=lambda g: -math.atan2(groups[g][1] - lane_place[1], groups[g][0] - lane_place[0]))
+    strobe_net = {}
+    halves = [west[:(len(west) + 1) // 2], west[(len(west) + 1) // 2:]]
+    for index, (half, name) in enumerate(zip(halves, ["west", "north"])):
+        if not half:
+            continue
+        buffer = use(lane, LANE_BUF[index], f"STATUS write strobe fan-out to {' '.join(half)}")
+        connect(buffer, "A", "a1_status_clear")
+        connect(buffer, "Y", f"a1_status_clear_{name}")
+        for group in half:
+            strobe_net[group] = f"a1_status_clear_{name}"
+    if east:
+        hub = min((g for g in east if g not in (select_hub, select_west)), key=lambda g: distance(groups[g], lane_place))
+        repeater = use(hub, BUF, f"STATUS write strobe fan-out to {' '.join(east)}")
+        connect(repeater, "A", "a1_status_clear")
+        connect(repeater, "Y", f"a1_status_clear_{hub}")
+        for group in east:
+            strobe_net[group] = f"a1_status_clear_{hub}"
+    for group in grid_groups:
+        say(f"strobe of {group}: {strobe_net[group]}")
 
     leaves_used = collections.Counter()
     for reason in REASONS:
@@ -500,38 +559,48 @@ def main():
         if flop is None:
             say(f"reason {reason}: no chain link on the clock leaf of the spare flip-flops of {group}; the bit stays off the chains")
             flop = f"spare_{group}_{FLOP}"
-        flop = use(group, int(flop.rsplit("_", 1)[1]), f"BLOCKED {reason} register, inverted")
+        flop = use(group, int(flop.rsplit("_", 1)[1]), f"BLOCKED {reason} register")
         flop_place = places[flop]
 
-        # next state, held inverted: D = !(run & (event | hold)), hold = blocked & !(clear & data)
-        hold_n = use(group, AOI, f"BLOCKED {reason} hold, inverted")
-        connect(hold_n, "A1", f"{stem}")
-        connect(hold_n, "A2", strobe_net[group])
-        connect(hold_n, "B1", f"{stem}")
-        connect(hold_n, "B2", tap["data"])
-        connect(hold_n, "Y", f"{stem}_hold_n")
+        # next state: D = !(!(run & (event | blocked)) | !event & data & clear), the strobe at the last gate
+        blocked = use(group, INV_A, f"BLOCKED {reason}")
+        connect(blocked, "A", f"{stem}_n")
+        connect(blocked, "Y", stem)
         low_events = use(group, NAND_A, f"BLOCKED {reason} event bits 1:0")
         connect(low_events, "A", tap["counts"][0])
         connect(low_events, "B", tap["counts"][1])
         connect(low_events, "Y", f"{stem}_low_events")
-        high_event = use(group, NAND_B, f"BLOCKED {reason} event bit 2 or hold")
-        connect(high_event, "A", tap["counts"][2])
-        connect(high_event, "B", f"{stem}_hold_n")
-        connect(high_event, "Y", f"{stem}_high_event")
+        no_low_event = use(group, INV_B, f"BLOCKED {reason} no event in bits 1:0")
+        connect(no_low_event, "A", f"{stem}_low_events")
+        connect(no_low_event, "Y", f"{stem}_no_low_event")
+        event = use(group, NAND_B, f"BLOCKED {reason} event")
+        connect(event, "A", f"{stem}_no_low_event")
+        connect(event, "B", tap["counts"][2])
+        connect(event, "Y", f"{stem}_event")
+        clearable = use(group, NOR_A, f"BLOCKED {reason} written with one, no event")
+        connect(clearable, "A", f"{stem}_event")
+        connect(clearable, "B", tap["data"])
+        connect(clearable, "Y", f"{stem}_clearable")
         oai = f"spare_{group}_{OAI}"
         run_net = min(run_nets, key=lambda net: (leaves_used[net] >= 2, distance(places[netlist.drivers[net][0]], places[oai])))
         leaves_used[run_net] += 1
-        next_state = use(group, OAI, f"BLOCKED {reason} next state, inverted")
-        connect(next_state, "A1", f"{stem}_low_events")
-        connect(next_state, "A2", f"{stem}_high_event")
-        connect(next_state, "B1", run_net)
-        connect(next_state, "B2", run_net)
-        connect(next_state, "Y", f"{stem}_next_n")
+        kept_n = use(group, OAI, f"BLOCKED {reason} set or held, inverted")
+        connect(kept_n, "A1", f"{stem}_event")
+        connect(kept_n, "A2", stem)
+        connect(kept_n, "B1", run_net)
+        connect(kept_n, "B2", run_net)
+        connect(kept_n, "Y", f"{stem}_kept_n")
+        next_state = use(group, AOI, f"BLOCKED {reason} next state")
+        connect(next_state, "A1", f"{stem}_clearable")
+        connect(next_state, "A2", strobe_net[group])
+        connect(next_state, "B1", f"{stem}_kept_n")
+        connect(next_state, "B2", f"{stem}_kept_n")
+        connect(next_state, "Y", f"{stem}_next")
         changed.update(tap["counts"] + [tap["data"], run_net])
 
         # the register: its clock leaf stays, the scan path is spliced between two chain flip-flops of the leaf
-        connect(flop, "D", f"{stem}_next_n")
-        connect(flop, "QN", f"{stem}")
+        connect(flop, "D", f"{stem}_next")
+        connect(flop, "QN", f"{stem}_n")
         links = by_leaf.get(netlist.instances[flop][1]["CLK"], [])
         if links:
             before, after = min(links, key=lambda link: (not low_wires(output_net(netlist, link[0])),
@@ -543,90 +612,98 @@ def main():
             scan_enable = min(enables, key=lambda net: (not low_wires(net), net != netlist.instances[after][1]["SE"]))
             connect(flop, "SI", output_net(netlist, before))
             connect(flop, "SE", scan_enable)
-            connect(after, "SI", f"{stem}")
+            connect(after, "SI", f"{stem}_n")
             changed.update([output_net(netlist, before), scan_enable])
             say(f"reason {reason}: {flop} in {group}, scan path {before} -> {flop} -> {after} on {netlist.instances[flop][1]['CLK']}")
 
         # read data: joined ahead of the read data register's load condition
         inverted = tap["polarity"] == "inverted"
+        buffer_free = f"spare_{group}_{BUF}" not in {instance for _, instance, _, _ in spares}
         if reason in near_join:
             slot = near_join[reason]
             say(f"reason {reason}: read join beside the register ({slot}), {group} sends the bit")
-            if not inverted and slot.startswith("ao22"):
-                # read value | (select & blocked)
-                join = use(lane, 8 if slot == "ao22_a" else 9, f"BLOCKED {reason} read join")
-                connect(join, "A1", tap["read_net"])
-                connect(join, "A2", tap["read_net"])
-                connect(join, "B1", "a1_status_select")
-                connect(join, "B2", f"{stem}")
-                connect(join, "Y", f"{stem}_read")
-            else:
-                blocked_n = use(group, INV_A, f"BLOCKED {reason}, inverted")
-                connect(blocked_n, "A", f"{stem}")
-                connect(blocked_n, "Y", f"{stem}_n")
-                if slot.startswith("ao22"):
+            # the group's buffer drives the bit to the lane group, in the polarity that the join takes
+            sent = stem if slot == "nand" or (slot.startswith("ao22") and not inverted) else f"{stem}_n"
+            if buffer_free:
+                sender = use(group, BUF, f"BLOCKED {reason}{'' if sent == stem else ', inverted,'} to the lane group")
+                connect(sender, "A", sent)
+                connect(sender, "Y", f"{sent}_sent")
+                sent = f"{sent}_sent"
+            if slot.startswith("ao22"):
+                join = use(lane, LANE_AO22[0 if slot == "ao22_a" else 1], f"BLOCKED {reason} read join")
+                if inverted:
                     # read value held inverted & (!select | !blocked)
-                    join = use(lane, 8 if slot == "ao22_a" else 9, f"BLOCKED {reason} read join")
                     connect(join, "A1", tap["read_net"])
                     connect(join, "A2", "a1_status_select_n")
                     connect(join, "B1", tap["read_net"])
-                    connect(join, "B2", f"{stem}_n")
+                    connect(join, "B2", sent)
+                else:
+                    # read value | select & blocked
+                    connect(join, "A1", tap["read_net"])
+                    connect(join, "A2", tap["read_net"])
+                    connect(join, "B1", "a1_status_select")
+                    connect(join, "B2", sent)
+                connect(join, "Y", f"{stem}_read")
+            elif slot == "nor":
+                term = use(lane, LANE_NOR[1], f"BLOCKED {reason} read term")
+                connect(term, "A", "a1_status_select_n")
+                connect(term, "B", sent)
+                connect(term, "Y", f"{stem}_read_term")
+                inverter = use(lane, LANE_NOR[2], f"BLOCKED {reason} read inverter (one input on the tie)")
+                join = use(lane, LANE_NOR[3], f"BLOCKED {reason} read join")
+                if inverted:
+                    # !(read value held inverted, inverted | select & blocked)
+                    connect(inverter, "A", tap["read_net"])
+                    connect(inverter, "B", f"spare_{lane}_low")
+                    connect(inverter, "Y", f"{stem}_read_inverted")
+                    connect(join, "A", f"{stem}_read_inverted")
+                    connect(join, "B", f"{stem}_read_term")
                     connect(join, "Y", f"{stem}_read")
                 else:
-                    nor_a, nor_b = (4, 5) if slot == "nor_inverter" else (6, 7)
-                    term = use(lane, nor_a, f"BLOCKED {reason} read term")
-                    connect(term, "A", "a1_status_select_n")
-                    connect(term, "B", f"{stem}_n")
-                    connect(term, "Y", f"{stem}_read_term")
-                    if slot == "nor_inverter":
-                        inverter = use(lane, LANE_INV[1], f"BLOCKED {reason} read data, inverted")
-                    else:
-                        xor_group = xor_groups.pop(0)
-                        inverter = use(xor_group, XOR, f"BLOCKED {reason} read data, inverted (with a constant one)")
-                        connect(inverter, "B", "a1_one")
-                    join = use(lane, nor_b, f"BLOCKED {reason} read join")
-                    if inverted:
-                        # !(read value held inverted, inverted | select & blocked)
-                        connect(inverter, "A", tap["read_net"])
-                        connect(inverter, "Y", f"{stem}_read_inverted")
-                        connect(join, "A", f"{stem}_read_inverted")
-                        connect(join, "B", f"{stem}_read_term")
-                        connect(join, "Y", f"{stem}_read")
-                    else:
-                        # !(!(read value | select & blocked))
-                        connect(join, "A", tap["read_net"])
-                        connect(join, "B", f"{stem}_read_term")
-                        connect(join, "Y", f"{stem}_read_joined_n")
-                        connect(inverter, "A", f"{stem}_read_joined_n")
-                        connect(inverter, "Y", f"{stem}_read")
-        else:
-            blocked_n = use(group, INV_A, f"BLOCKED {reason}, inverted")
-            connect(blocked_n, "A", f"{stem}")
-            connect(blocked_n, "Y", f"{stem}_n")
-            read_term = use(group, NOR_A, f"BLOCKED {reason} read term")
-            connect(read_term, "A", "a1_status_select_n_buffered")
-            connect(read_term, "B", f"{stem}_n")
-            connect(read_term, "Y", f"{stem}_read_term")
-            if inverted:
-                read_n = use(group, INV_B, f"BLOCKED {reason} read data, inverted")
-                connect(read_n, "A", tap["read_net"])
-                connect(read_n, "Y", f"{stem}_read_n")
-                join = use(group, NOR_B, f"BLOCKED {reason} read join")
-                connect(join, "A", f"{stem}_read_n")
-                connect(join, "B", f"{stem}_read_term")
+                    # !(!(read value | select & blocked))
+                    connect(join, "A", tap["read_net"])
+                    connect(join, "B", f"{stem}_read_term")
+                    connect(join, "Y", f"{stem}_read_joined_n")
+                    connect(inverter, "A", f"{stem}_read_joined_n")
+                    connect(inverter, "B", f"spare_{lane}_low")
+                    connect(inverter, "Y", f"{stem}_read")
             else:
-                join = use(group, NOR_B, f"BLOCKED {reason} read join, inverted")
-                connect(join, "A", tap["read_net"])
-                connect(join, "B", f"{stem}_read_term")
-                connect(join, "Y", f"{stem}_read_joined_n")
-                read = use(group, INV_B, f"BLOCKED {reason} read join")
-                connect(read, "A", f"{stem}_read_joined_n")
-            # the group's buffer drives the joined read data back to the register
-            driver = join if inverted else read
-            connect(driver, "Y", f"{stem}_read_local")
-            back = use(group, BUF, f"BLOCKED {reason} read data driver")
-            connect(back, "A", f"{stem}_read_local")
-            connect(back, "Y", f"{stem}_read")
+                term_n = use(lane, LANE_NAND[1], f"BLOCKED {reason} read term, inverted")
+                connect(term_n, "A", "a1_status_select")
+                connect(term_n, "B", sent)
+                connect(term_n, "Y", f"{stem}_read_term_n")
+                join = use(lane, LANE_NAND[2], f"BLOCKED {reason} read join")
+                inverter = use(lane, LANE_INV[1], f"BLOCKED {reason} read inverter")
+                if inverted:
+                    # !(!(read value held inverted & !(select & blocked)))
+                    connect(join, "A", tap["read_net"])
+                    connect(join, "B", f"{stem}_read_term_n")
+                    connect(join, "Y", f"{stem}_read_joined_n")
+                    connect(inverter, "A", f"{stem}_read_joined_n")
+                    connect(inverter, "Y", f"{stem}_read")
+                else:
+                    # !(!read value & !(select & blocked))
+                    connect(inverter, "A", tap["read_net"])
+                    connect(inverter, "Y", f"{stem}_read_inverted")
+                    connect(join, "A", f"{stem}_read_inverted")
+                    connect(join, "B", f"{stem}_read_term_n")
+                    connect(join, "Y", f"{stem}_read")
+        else:
+            term = use(group, NOR_B, f"BLOCKED {reason} read term")
+            connect(term, "A", select_net[group])
+            connect(term, "B", f"{stem}_n")
+            connect(term, "Y", f"{stem}_read_term")
+            join = use(group, XOR, f"BLOCKED {reason} read join")
+            connect(join, "A", tap["read_net"])
+            connect(join, "B", f"{stem}_read_term")
+            if buffer_free:
+                # the group's buffer drives the joined read data back to the register
+                connect(join, "Y", f"{stem}_read_local")
+                back = use(group, BUF, f"BLOCKED {reason} read data driver")
+                connect(back, "A", f"{stem}_read_local")
+                connect(back, "Y", f"{stem}_read")
+            else:
+                connect(join, "Y", f"{stem}_read")
         connect(tap["mux"], tap["mux_pin"], f"{stem}_read")
         changed.add(tap["read_net"])
 

@@ -159,7 +159,7 @@ if {[info exists ::env(FIGURES_GATES)]} {
 # write strobe and the address select, and the counters' adder whose inputs the taps load
 if {[info exists ::env(FIGURES_REVISION)]} {
   set pattern $::env(FIGURES_REVISION)
-  set next_pins [get_pins -quiet -of_objects [get_nets -quiet ${pattern}_next_n] -filter "direction == input"]
+  set next_pins [get_pins -quiet -of_objects [get_nets -quiet ${pattern}_next] -filter "direction == input"]
   set read_nets [get_nets -quiet ${pattern}_read]
   set strobe_nets [get_nets -quiet $::env(FIGURES_REVISION_STROBE)]
   set select_nets [get_nets -quiet $::env(FIGURES_REVISION_SELECT)]
