@@ -42,11 +42,11 @@ niter_pfx_1500_a1,exceptions,20
 niter_pfx_1500_a1,hold_slack_ns,0.007358
 niter_pfx_1500_a1,max_delays_ns,10.666
 niter_pfx_1500_a1,period_ns,0.666
-niter_pfx_1500_a1,power_mw,235.984
-niter_pfx_1500_a1,setup_slack_ns,-0.307202
+niter_pfx_1500_a1,power_mw,235.985
+niter_pfx_1500_a1,setup_slack_ns,-0.18554
 niter_pfx_1500_a1,synth_cells,60951
 niter_pfx_1500_a1,timed_endpoints,83330
-niter_pfx_1500_a1,wire_length_um,937442
+niter_pfx_1500_a1,wire_length_um,937611
 niter_pfx_eco,bench_beat_rate_pct,100
 niter_pfx_eco,bench_latency_cycles,11
 niter_pfx_eco,bench_line_rate_pct,179
