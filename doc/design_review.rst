@@ -452,7 +452,7 @@ The plan for the speed grade's metal revision (``niter_pfx_1500_a1``) was review
    * - MR-1
      - A spare flip-flop has only QN, and one bit's next state and read join take about eight gates, all the logic gates of a group, so two bits a group do not fit and leave no buffer for hold.
      - serious
-     - One bit a group in the ten grid groups nearest the register block; the flip-flop holds the bit's complement; the select and strobe come from the south lane group beside the pin gap. The four bits whose read joins moved beside the register (A1-2) leave their groups a buffer, an inverter and two NOR2.
+     - One bit a group in the ten grid groups nearest the register block; the select and strobe come from the south lane group beside the pin gap. With the strobe at the last gate and an XOR2 read join (A1-5), a bit takes nine gates of its group and leaves the buffer, which drives the bit to lane2, the joined read data back, or a fan-out of the select or strobe.
      - run record "Metal revision A1" (spares used and left, by group and cell); the level's sign-off
    * - MR-2
      - A splice after the nearest chain flip-flop crosses branches of the clock tree, and A0 keeps +6.6 ps of hold at FF.
@@ -468,11 +468,11 @@ The plan for the speed grade's metal revision (``niter_pfx_1500_a1``) was review
      - A join at the read data register's D pin would change the answer held during the acknowledge.
      - minor
      - The bits join the read value ahead of the register's load multiplexer, at the data pin found by function for each bit.
-     - equivalence of the routed netlist with the A1 RTL; ``+test=status``
+     - equivalence of the routed netlist with the A1 RTL (sign-off and ``make a1-equiv``); ``+test=status``
    * - MR-5
      - The event taps load the registered event counts, which feed the counters' saturating adder.
      - minor
-     - The taps are on the count registers' outputs, and the adder's worst path is timed again at SS.
+     - The taps are on the count registers' outputs, and the adder's worst path is timed again at SS. The stage times A0 first and places the reasons so that the taps' wire fits their registers' slack (A1-6).
      - the level's sign-off; ``make a1-figures`` (adder row)
    * - MR-6
      - An A1 patch kept with the ECO's or the speed grade's would change the released levels.
@@ -499,6 +499,21 @@ The plan for the speed grade's metal revision (``niter_pfx_1500_a1``) was review
      - minor
      - Such a net keeps its wires, loses those on M2 to M5 that lead to the cut pin, up to the held V5 via, and gets a branch from its driver.
      - ``make a1-check-masks``; frozen layers in the level's sign-off
+   * - A1-5
+     - In layout E the strobe reached the far groups' next state through four gates of lane2, an XOR2 repeater driving about 100 um and three gates of the group (-307.2 ps at SS), and a join in place took three gates and the group's buffer.
+     - serious
+     - The flip-flop holds BLOCKED and the strobe enters the last gate (an AOI22); three buffers fan the strobe out; a join in place is one XOR2 of the read value and the read term, which acts as the OR because the read value is idle while STATUS is selected. The plan checks that on its simulated values, and equivalence proves the joins. Setup at SS went to -185.5 ps (42 endpoints, from 136), the strobe's own misses to 47 ps or less.
+     - the level's sign-off (setup, slew); ``make a1-equiv``; run record "Metal revision A1", layout F
+   * - A1-6
+     - The taps of the reason placed farthest from its event count registers cost the counters' adder and the table data writes up to 118 ps at SS (-47.4 ps in layout E), because the plan placed reasons by distance alone.
+     - minor
+     - ``flow/revision_taps.tcl`` times A0 at SS for the slack of each tapped register and read data register, and the plan places the reasons so that the largest estimated miss is smallest; reason 7, with the most slack, takes the farthest group. The adder's worst miss went to 16.6 ps.
+     - the level's sign-off (setup); ``make a1-figures`` (adder row)
+   * - A1-7
+     - The read joins in place still round-trip the late read value and the STATUS select, up to 83 um each way from grid11, and lane2 is the only spare group beside the read data registers, with cells for four joins; the bits of grid11 and grid03 miss by 185.5 and 171.5 ps at SS.
+     - serious
+     - Open. No choice of the spares that MR-1 allows closes it; a second revision needs spare gates beside the read data registers. signoff/pending lists the miss.
+     - signoff/pending; run record "Metal revision A1"
 
 Release 1.2 review
 ------------------

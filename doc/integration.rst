@@ -167,21 +167,21 @@ Metal revision A1
      - V1, M2, V2, M3, V3, M4, V4 and M5 changed; M1 and V5 to M9 unchanged
    * - setup, SS / TT / FF
      - +48.0 / +147.8 / +185.5 ps
-     - -307.2 / +28.6 / +185.6 ps: misses at SS (signoff/pending)
+     - -185.5 / +88.7 / +188.4 ps: misses at SS (signoff/pending)
    * - hold, SS / TT / FF
      - +20.2 / +12.7 / +6.6 ps
-     - +20.7 / +13.2 / +7.4 ps
+     - +21.2 / +13.2 / +7.4 ps
    * - power at the workload, TT (sign-off)
      - 236.0 mW
      - 236.0 mW
    * - static IR drop at the workload, VDD / VSS (sign-off)
      - 1.32% / 1.45%
-     - 1.45% at the worse rail
+     - 1.32% / 1.45%
    * - core clock insertion delay, SS / TT / FF
      - 255 / 190 / 156 ps
      - unchanged (the tree is A0's)
 
-Its views are written from its own routed database. The revision's new and changed nets run between registers inside the block, from the register block's access, event count and reset registers to the new registers and the read data register, so no path at a port gains a gate. A top that holds A0 can take A1 in its place without a change of floorplan, power grid or clock tree, and its software reads BLOCKED in STATUS instead of polling ten counters. The revision is not signed off: it misses setup and the slew limit at SS inside the block, on paths that end at its new registers, the read data register and the event counters, and meets them at TT and FF (run record "Metal revision A1"). A top that needs the 1.5 GHz part at SS takes A0.
+Its views are written from its own routed database. The revision's new and changed nets run between registers inside the block, from the register block's access, event count and reset registers to the new registers and the read data register, so no path at a port gains a gate. A top that holds A0 can take A1 in its place without a change of floorplan, power grid or clock tree, and its software reads BLOCKED in STATUS instead of polling ten counters. The revision is not signed off: it misses setup and the slew limit at SS inside the block, on paths that end at its new registers, the read data register and the event counters, and meets them at TT and FF (run record "Metal revision A1", layout F). Its routed netlist is proved equal to the A1 RTL. A top that needs the 1.5 GHz part at SS takes A0.
 
 Credits
 -------

@@ -532,34 +532,40 @@ Metal revision A1
 Logic of a bit
 ~~~~~~~~~~~~~~
 
-Each bit is built in one spare group from its gates and one of its two scan flip-flops. SDFHx1 has only QN, so the flip-flop holds the bit's complement, and QN gives BLOCKED itself. With ``run`` the register block's active-high release from reset, ``event`` the OR of the reason's three registered event count bits, ``clear`` the write-one-to-clear strobe and ``data`` the written data bit, the next state that the flip-flop takes is !(run & (event | BLOCKED & !(clear & data))).
+Each bit is built in one spare group from its gates and one of its two scan flip-flops. The flip-flop holds BLOCKED itself, and SDFHx1's only output QN gives !BLOCKED. With ``run`` the register block's active-high release from reset, ``event`` the OR of the reason's three registered event count bits, ``data`` the written data bit and ``clear`` the write-one-to-clear strobe, the next state is !(!(run & (event | BLOCKED)) | !event & data & clear). The strobe, the latest input, enters the last gate.
 
 .. list-table::
    :header-rows: 1
 
    * - Spare cell
      - Function
-   * - AOI22
-     - !(BLOCKED & !clear | BLOCKED & !data), the hold term inverted
-   * - NAND2
-     - event count bit 0 or bit 1, from the inverted outputs of the count register
-   * - NAND2
-     - event count bit 2 or hold
-   * - OAI22
-     - the next state, with both inputs of one pair on ``run``
    * - INV
-     - !BLOCKED, for the read join
-   * - NOR2, INV, NOR2, BUF
-     - read term (select and BLOCKED), read value inverted, join, and the driver back to the read data register, where the bit's read join sits in its group
+     - BLOCKED, from QN
+   * - NAND2, INV, NAND2
+     - event count bit 0 or bit 1, its inverse, and ``event``, from the inverted outputs of the count register
+   * - NOR2
+     - !event & data, from the inverted output of the data register
+   * - OAI22
+     - !(run & (event | BLOCKED)), with both inputs of one pair on ``run``
+   * - AOI22
+     - the next state, with ``clear`` on one input and both inputs of the other pair on the OAI22's output
+   * - NOR2, XOR2
+     - the read term (select and BLOCKED) and the read join, where the bit's read join sits in its group
+   * - BUFx2
+     - the joined read data back to the read data register, or the bit to lane2, or a fan-out buffer of the select or the strobe
 
-The write strobe is the decode of a full-strobe write (a net of the released netlist) and the STATUS address (two released decode nets, bits 11:8 and 3:0, and bits 7:4), combined in the lane group beside the read data register: a NAND2 for the inverted select, an inverter, a NAND2 for the inverted strobe and a buffer for each. The taps are found by their function. ``scripts/revision_plan.py`` simulates the A0 netlist with the kit's cell functions on 4,096 random states and takes the nets that equal each decode, and finds the data pin of each read data register's load multiplexer and its polarity the same way. Equivalence then proves the result.
+The read join in a group is an XOR2 of the read value and the read term. While STATUS is selected no other register drives the read data, so bits 10:1 of the read value are idle there (0, or 1 where the multiplexer takes them inverted) and the XOR2 acts as the OR. The plan checks this on its simulated values before it uses the XOR2, and equivalence proves it.
+
+The STATUS select, the strobe and the joins beside the read data register come from the south lane group beside the pin gap (lane2). The select is a NAND2 of two released decode nets (address bits 11:8 and 3:0, and bits 7:4) and an inverter. The strobe is a NOR2 of the inverted select and the decoded full-strobe write (a released net, inverted by a NAND2 with joined inputs). The taps are found by their function. ``scripts/revision_plan.py`` simulates the A0 netlist with the kit's cell functions on 4,096 random states and takes the nets that equal each decode, and finds the data pin of each read data register's load multiplexer and its polarity the same way. Equivalence then proves the result.
 
 Groups and paths
 ~~~~~~~~~~~~~~~~
 
-The bits use the ten grid groups nearest the register block (grid01, grid02, edit0, grid11, grid12, grid00, grid03, edit2, grid21 and grid10), one bit each, assigned so that each bit's taps lie nearest its group. The south lane group beside the pin gap (lane2) holds the select and the strobe. The read join sits ahead of the read data register's load condition, so the answer held while the acknowledge is high does not change.
+The bits use the ten grid groups nearest the register block (grid01, grid02, edit0, grid11, grid12, grid00, grid03, edit2, grid21 and grid10), one bit each. The read join sits ahead of the read data register's load condition, so the answer held while the acknowledge is high does not change.
 
-The first layout joined every bit in its own group. Sign-off missed setup by 313.8 ps at SS into ``u_regs.rdata[6]``, because the late read value and the late select went out to a group up to 95 um away and back, and the strobe's single buffer drove 351 um of wire with a slew of 669 ps at the groups' inputs (run record "Metal revision A1"). The revision therefore joins the read data of the four bits whose groups lie farthest from the register (grid10, grid21, grid00 and edit2) beside the register, from lane2 (two AO22, an inverter and four NOR2, and the XOR2 of grid02 as an inverter against a constant one from a NAND2). Those groups send only !BLOCKED. The strobe reaches the far groups through a repeater in the nearest near group, the XOR2 of grid01 and of grid12 with one input on the group's tie. The same layout had loaded the reset synchronizer's output with 130 um of wire, which slowed the whole reset tree by up to 27 ps at SS, so each group now takes ``run`` from the leaf of the synchronizer's buffer and inverter tree nearest it.
+The read value is late, and a join in a group round-trips it and the select. The four groups farthest from the read data registers (grid10, grid21, edit2 and grid00) therefore send their bit through their buffer to lane2, where it is joined beside the register: two AO22 joins, one of three NOR2 (the read value inverted by a NOR2 against the tie) and one of two NAND2 and an inverter. lane2 holds no cells for more joins. The other six groups join in place. The select reaches them through the buffer of grid02, and grid01 and grid11 through a second buffer in grid01. The strobe fans out through three buffers: the two of lane2, one for grid00, grid01 and grid10 and one for grid11 and grid21, and the buffer of edit0 for the groups east of the register block.
+
+Each tap loads a released register's output, and the event taps load the counters' adder (MR-5). The stage therefore times A0 at SS first (``flow/revision_taps.tcl``, from A0's routed DEF with the kit's extraction rules) for the slack of every path from each tapped register and into each read data register. The plan estimates the cost of each choice from layouts E and F, 1.2 ps a micron for a tap's wire and 100 ps plus 2.1 ps a micron of distance for a join in place, and assigns the reasons to the groups so that the largest estimated miss, then the sum, is smallest. Reason 7, whose event counts have the most slack, takes edit2, the group farthest from them. Each group takes ``run`` from the leaf of the reset synchronizer's buffer and inverter tree nearest it, because a tap on the synchronizer's output slowed the whole reset tree in the first layout.
 
 Scan
 ~~~~
@@ -571,12 +577,12 @@ The stage
 
 ``make a1`` runs the stage on A0's routed DEF, which ``make grade`` rebuilds byte for byte, at a pinned thread count:
 
-1. ``scripts/revision_plan.py`` writes the connections, the list of the spares used (``spares_used.tsv``: group, instance, cell and function), the area of the rule check and the report.
+1. ``flow/revision_taps.tcl`` times A0 at SS for the slack of the tapped registers and the read data registers, and ``scripts/revision_plan.py`` writes the connections, the list of the spares used (``spares_used.tsv``: group, instance, cell and function), the area of the rule check and the report.
 2. ``scripts/revision_def.py cut`` takes off, from each read data net that the change cuts, the first via and the wires on M2 and M3 that lead to the multiplexer pin. M4 and M5 stay below the held via (V5), so that its landing keeps its area.
 3. ``flow/revision.tcl`` applies the connections, disconnects the used spares' inputs from their ties, and writes the edited DEF. ``flow/revision_hold.tcl`` times shift hold at the splices.
 4. ``flow/revision.tcl`` then turns every other net's wires into special wiring, which the router neither moves nor rips up, and routes only the changed and new nets on M2 to M5. A changed net whose wires lie on M2 to M5 alone and that has fewer than eight loads is routed anew. A wider one, or one with wires above M5, keeps its wires, as special wiring of its own, and gets a branch from its driver to its new pins.
 5. ``scripts/revision_def.py splice`` writes A0's DEF with the edited pins and the new wires of the changed and new nets, and every other net's text unchanged.
-6. ``flow/revision_check.tcl`` runs the router's own rule check on the spliced DEF over the area that the revision touches, and the markers that A0 lacks on a changed or new net become routing blockages of a further pass from step 4. The router does not hold every end-of-line and corner rule against held special wiring, which its check of the spliced DEF does: the first pass left 40 such markers, the second none. The stage fails if markers remain after four passes. The GDS merge, the database and the netlist follow as at the other levels.
+6. ``flow/revision_check.tcl`` runs the router's own rule check on the spliced DEF over the area that the revision touches, and the markers that A0 lacks on a changed or new net become routing blockages of a further pass from step 4. The router does not hold every end-of-line and corner rule against held special wiring, which its check of the spliced DEF does: in layout F the first pass left 27 such markers, the second none. The stage fails if markers remain after four passes. The GDS merge, the database and the netlist follow as at the other levels.
 
 Masks
 ~~~~~
@@ -586,12 +592,12 @@ Masks
 Timing
 ~~~~~~
 
-The level misses setup at SS and the slew limit at SS, and meets both at TT and FF (run record "Metal revision A1", sign-off of layout E). The strobe reaches the far groups' next state 307.2 ps late at SS: it passes the STATUS decode of the register block, four gates of lane2, about 100 um of wire behind an XOR2 repeater and three gates of the group, while the decode itself arrives 0.50 ns after the clock edge. The groups that join their read data in place round-trip the late read value (128.7 ps short into ``u_regs.rdata[9]``, from grid03), and the event taps add up to 90 um of wire to the registered event counts, whose outputs feed the counters' adder (47.4 ps short). The repeaters' wires break the slew limit at 50 pins by up to 90.5 ps. The spare groups lie 20 to 95 um from the register block and none of their buffers lies near the count registers, so no choice of spares that this plan allows closes these paths. Four layouts were tried (run record): joins in the groups, joins beside the register for the four farthest bits, the strobe moved to the last gate of the far groups, and the far groups' own buffers as repeaters. The misses stand in signoff/pending. Hold passes at every corner, and shift hold at FF at the 20 spliced scan inputs keeps +9.5 ps or more on the routed layout (+9.3 ps by the estimate before the route).
+The level misses setup and the slew limit at SS, and meets both at TT and FF (run record "Metal revision A1", sign-off of layout F). Setup misses by 185.5 ps at 42 endpoints (1.16 ns in all). The worst are the joins in place: the read value and the STATUS select go out to the group and back, up to 83 um each way from grid11 (185.5 ps into ``u_regs.rdata[3]``) and 59 um from grid03 (171.5 ps). The strobe misses by 13 to 47 ps at every group, since each of its three buffers drives 110 to 140 um, and the event taps of more than 80 um cost the counters' adder up to 16.6 ps. The slew limit is missed at 21 pins, by up to 60.5 ps, where the far groups' taps hang 80 to 100 um of wire on the registers' SDFHx1 outputs, which MR-5 requires them to load. The spare groups lie 20 to 95 um from the register block, lane2 is the only one beside the read data registers and holds cells for four joins, and no spare buffer lies near the count registers, so no choice of spares that this plan allows closes these paths. Six layouts were tried (run record). The misses stand in signoff/pending. Hold passes at every corner, and shift hold at FF at the 20 spliced scan inputs keeps +9.3 ps or more by the estimate before the route.
 
 Left for a second revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The twelve untouched grid groups, the second flip-flop of each touched group, the XOR2, BUFx2, inverter and two NOR2 left in the groups whose bits join beside the register, the XOR2 of edit0, grid03 and grid11, one NAND2 of lane2, and the lane groups lane0, lane1 and lane3 stay for a second revision. lane3 was not needed, since lane2 held the select, the strobe and four joins.
+The twelve untouched grid groups, the second flip-flop of each touched group, the XOR2 and one NOR2 of the four groups whose bits join beside the register, and the lane groups lane0, lane1 and lane3 stay for a second revision. Every cell of lane2 is used. A second revision that reads or writes the register block needs spare gates beside the read data registers and the count registers, which this plan lacks.
 
 Sizing
 ------

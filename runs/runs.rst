@@ -377,7 +377,47 @@ Each row is one run of the full-size design, or of its sources only where the st
      - 0
      - 0
      - 12,981
+   * - metal_revision_a1, trial of layout F, first form (strobe at the last but one gate), slack and electrical
+     - signoff --only
+     - -176.7
+     - -2.95
+     - +7.4
+     - 0
+     - not run
+     - 12,981
+   * - metal_revision_a1, trial of layout F, strobe at the last gate, slack and electrical
+     - signoff --only
+     - -174.8
+     - -2.36
+     - +7.4
+     - 0
+     - not run
+     - 12,981
+   * - metal_revision_a1, trial of layout F, bits and joined read data through the groups' buffers, slack and electrical
+     - signoff --only
+     - -165.0
+     - -2.55
+     - +7.4
+     - 0
+     - not run
+     - 12,981
+   * - metal_revision_a1, trial of layout F, reasons placed by the taps' slack, slack and electrical
+     - signoff --only
+     - -189.7
+     - -1.02
+     - +7.4
+     - 0
+     - not run
+     - 12,981
+   * - metal_revision_a1, layout F, whole sign-off with ``--record``
+     - signoff, SIGNOFF OPEN (setup, slew, frozen M1 as signoff/pending lists)
+     - -185.5
+     - -1.16
+     - +7.4
+     - 0
+     - 0
+     - 12,981
 
 The rows whose slack comes from the flow's last report rather than from sign-off were checked against the stage logs of their own runs. In that report each scene lists the hold slack of every clock group ahead of the setup slack, so the first ``clk`` line under ``scene func_slow`` or ``scene func_fast`` is hold and the second is setup. Of these rows, only layout C of the speed grade still has its logs. The summary of its repair stage, the last stage that reports, gives +7.9 ps of setup for ``clk`` at SS, which the worst setup path printed after it confirms, a TNS of 0 ns and +6.7 ps of hold for ``clk`` at FF (``pclk`` +8.3 ps). Its setup and TNS stand, and its hold, which the row gave as not timed, now reads +6.7 ps. The logs of layout_1, of the seed 1 route in the R6 margin run and of the seed 0, 1 and 3 routes in route_seeds no longer exist, so those figures could not be checked and stand as first recorded. No row that could be checked had its setup and hold figures exchanged. The route_seeds row gives +14.8 ps and +7.8 ps for every seed, which are exactly the reading of the released seed's routed layout on extracted wires (not global-route parasitics, as the row's record says), so they may not be each trial's own figures. Its hold figure is that of ``clk`` alone, while ``pclk`` at FF read +6.8 ps in the released layout.
 
-runs/signoff.csv holds the figures of the frozen and ECO levels from the release run (release_1), and of the speed grade, the low-power part and the metal revision from their first whole sign-off runs with ``--record`` (speed_grade, low_power, metal_revision_a1), which later runs are held to.
+runs/signoff.csv holds the figures of the frozen and ECO levels from the release run (release_1), and of the speed grade and the low-power part from their first whole sign-off runs with ``--record`` (speed_grade, low_power), and of the metal revision from the sign-off of its layout F with ``--record`` (metal_revision_a1), which later runs are held to.
