@@ -128,7 +128,7 @@ Sign-off
      - none (112 of 560 windows), pass, pass
      - none (112 of 560 windows), pass, pass
 
-The project's checks at this level pass: ``make a1-check-scan``, ``a1-check-reset-x`` (RTL, A1 synthesis and routed netlist, 70,118 samples of 10 control outputs each), ``a1-check-targets`` (port registers within 7.9 ps of the mean at SS and 8.1 ps at FF, the decision registers +77.5 ps at SS), ``a1-check-floorplan`` and ``a1-check-masks``. ``make a1-equiv`` proves the routed netlist equal to the A1 RTL, and ``make a1-views`` wrote the views into ``build/a1/views``. The routed DEF's MD5 is ``5578a10c5540b653156bd27ba451dc13``; the stage repeated it byte for byte from its trial folder and from ``build/a1``.
+The project's checks at this level pass: ``make a1-check-scan``, ``a1-check-reset-x`` (RTL, A1 synthesis and routed netlist, 70,118 samples of 10 control outputs each), ``a1-check-targets`` (port registers within 7.9 ps of the mean at SS and 8.1 ps at FF, the decision registers +77.5 ps at SS), ``a1-check-floorplan`` and ``a1-check-masks``. ``make a1-equiv`` proves the routed netlist equal to the A1 RTL, and ``make a1-views`` wrote the views into ``build/a1/views``. The seven bad inputs of the level in ``make check-faults`` (a chain around a used spare, an unlisted spare and a tied scan enable, for the scan trace and the floorplan check, and an extra M1 shape for the mask comparison) each fail their check on layout F. The routed DEF's MD5 is ``5578a10c5540b653156bd27ba451dc13``; the stage repeated it byte for byte from its trial folder and from ``build/a1``.
 
 .. image:: a1_layout.png
 
@@ -427,6 +427,8 @@ Timing
      - +76.7 ps
      - +50.3 ps
      - +35.8 ps
+
+The joins in place cannot close at this distance. The select leaves lane2 at 0.58 ns at SS and a joined bit must reach its multiplexer pin by about 0.81 ns. Even grid02's join, 13 um from the multiplexers, misses by 38.1 ps, because the select passes the buffer that fans it out to all six groups (0.158 ns into 31 fF), a NOR2 and the XOR2 (0.902 ns at the register's D pin against 0.864 ns required). The farther groups add the wire out and back and a second buffer.
 
 At SS the 42 missed endpoints are nine read data bits (the joins in place of grid11, grid03, grid01, grid12, edit0 and grid02 miss by 185.5, 171.5, 131.7, 102.1, 66.9 and 38.1 ps, the joins beside the register of bits 10 and 5 by 37.6 and 27.1 ps, and bit 7's by 1.5 ps), the ten BLOCKED registers (the strobe, 13.2 to 46.7 ps), and 23 count registers behind the event taps of reasons 8, 6 and 2 (up to 16.6 ps). The adder's worst path runs from event count bit 0 of reason 8, whose tap runs to grid03.
 
