@@ -514,6 +514,11 @@ The plan for the speed grade's metal revision (``niter_pfx_1500_a1``) was review
      - serious
      - Open. No choice of the spares that MR-1 allows closes it; a second revision needs spare gates beside the read data registers. signoff/pending lists the miss.
      - signoff/pending; run record "Metal revision A1"
+   * - A1-8
+     - The project's equivalence checker gave the revision no answer within its hour: the ten BLOCKED registers are spare flip-flops of other names, which its search did not pair from the synthesis stages alone.
+     - minor
+     - The job's hints are a copy of the A1 synthesis stages in which each BLOCKED register names its spare flip-flop, the output used and the polarity, written from the list of used spares. The proof ends in 38 s; with two spares' data inputs swapped it is not proved.
+     - ``make a1-equiv``; ``make a1-equiv-fault``
 
 Release 1.2 review
 ------------------
