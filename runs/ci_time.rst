@@ -53,3 +53,7 @@ The sdc, constrained and exceptions checks share one audit of every path in both
      - ``b847b54``
      - 78 min 44 s
      - pass: the parts above, and the metal revision's source checks, its stage on the speed grade's rebuilt layout (two route passes, 40 markers then none), floorplan and scan check with the list of spares, mask comparison, ten minutes of the equivalence checker (no answer, open as signoff/pending lists), early run and layout run with the frozen comparison (open: frozen M1 and setup, as listed); routed DEFs of all five levels as on main (the metal revision's ``356b16d3``)
+   * - clean checkout, five levels, empty HOME (``.ci/run``), layout F of the metal revision, beside the level's timing figures (2 threads) and its bad-input checks in the first 25 minutes
+     - ``4e2d1db``
+     - 77 min 46 s
+     - pass: the same parts, with the revision's stage at layout F (its slack step, two route passes, 27 markers then none) and the equivalence checker proving the revision (EQUIVALENT) in place of the ten minutes without an answer; routed DEFs of all five levels as on main (A1 ``5578a10c``, and the four released ones as in their releases)
