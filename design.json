@@ -4,6 +4,7 @@
     "rtl/niter_pfx_pkg.sv",
     "rtl/pfx_sync.sv",
     "rtl/pfx_reset_sync.sv",
+    "rtl/pfx_clocked_reset_sync.sv",
     "rtl/pfx_clock_gate.sv",
     "rtl/pfx_sram_256x64.sv",
     "rtl/pfx_sram_256x32.sv",

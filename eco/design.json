@@ -4,6 +4,7 @@
     "build/eco/src/rtl/niter_pfx_pkg.sv",
     "build/eco/src/rtl/pfx_sync.sv",
     "build/eco/src/rtl/pfx_reset_sync.sv",
+    "build/eco/src/rtl/pfx_clocked_reset_sync.sv",
     "build/eco/src/rtl/pfx_clock_gate.sv",
     "build/eco/src/rtl/pfx_sram_256x64.sv",
     "build/eco/src/rtl/pfx_sram_256x32.sv",

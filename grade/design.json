@@ -4,6 +4,7 @@
     "build/grade/src/rtl/niter_pfx_pkg.sv",
     "build/grade/src/rtl/pfx_sync.sv",
     "build/grade/src/rtl/pfx_reset_sync.sv",
+    "build/grade/src/rtl/pfx_clocked_reset_sync.sv",
     "build/grade/src/rtl/pfx_clock_gate.sv",
     "build/grade/src/rtl/pfx_sram_256x64.sv",
     "build/grade/src/rtl/pfx_sram_256x32.sv",

@@ -4,6 +4,7 @@
     "build/lp/src/rtl/niter_pfx_pkg.sv",
     "build/lp/src/rtl/pfx_sync.sv",
     "build/lp/src/rtl/pfx_reset_sync.sv",
+    "build/lp/src/rtl/pfx_clocked_reset_sync.sv",
     "build/lp/src/rtl/pfx_clock_gate.sv",
     "build/lp/src/rtl/pfx_sram_256x64.sv",
     "build/lp/src/rtl/pfx_sram_256x32.sv",

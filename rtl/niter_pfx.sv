@@ -51,7 +51,7 @@ module niter_pfx
   logic core_reset_at_apb;
   logic apb_reset_at_core;
 
-  pfx_reset_sync u_core_reset_sync (
+  pfx_clocked_reset_sync u_core_reset_sync (
     .clk(clk),
     .arst_n(rst_n),
     .rst(core_reset)

@@ -235,7 +235,7 @@ module pfx_parse
       if (window_e2e[dw]) begin
         case (window_word[dw][27:24])
           4'b0001: window_type[dw][ALLOW_E2E_PASID] = 1'b1;
-          4'b0010: window_type[dw][ALLOW_E2E_TPH] = 1'b1;
+          4'b0000: window_type[dw][ALLOW_E2E_TPH] = 1'b1;
           4'b1110: window_type[dw][ALLOW_E2E_VENDOR0] = 1'b1;
           4'b1111: window_type[dw][ALLOW_E2E_VENDOR1] = 1'b1;
           default: window_type[dw][7] = 1'b1;
@@ -399,10 +399,13 @@ module pfx_parse
   end
 
   // header fields: Fmt bit 30 with data, Type bits 28:24, TH bit 16
+  // ST[7:0] is in byte 6 of a memory write only; reads and AtomicOps carry it in byte 7
   slot_parse_t [SLOTS-1:0] extract;
+  logic [SLOTS-1:0] memory_write;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
+      memory_write[slot] = header0[slot][30] & (header0[slot][28:24] == 5'b00000);
       extract[slot].valid = r2_slot_valid[slot];
       extract[slot].start = start_position[slot];
       extract[slot].egress = r2_egress[slot];
@@ -421,7 +424,7 @@ module pfx_parse
       extract[slot].er = pasid_word[slot][22];
       extract[slot].tph = header0[slot][16];
       extract[slot].steering_index[8] = r2_st8[slot];
-      extract[slot].steering_index[7:0] = header0[slot][30] ? header1[slot][15:8] : header1[slot][7:0];
+      extract[slot].steering_index[7:0] = memory_write[slot] ? header1[slot][15:8] : header1[slot][7:0];
     end
   end
 

@@ -52,8 +52,13 @@ module pfx_table_engine
   assign table_clear = clear_busy & free;
   assign table_write = armed & command_write & free;
 
+  // a lane number of SLOTS or more reads lane 0, since every copy holds the same entries
+  logic [1:0] read_lane;
+
+  assign read_lane = 32'(command_lane) < SLOTS ? command_lane : 2'd0;
+
   for (genvar lane = 0; lane < SLOTS; lane++) begin : g_read
-    assign table_read[lane] = armed & command_read & free & command_lane == 2'(lane);
+    assign table_read[lane] = armed & command_read & free & read_lane == 2'(lane);
   end
 
   assign table_select = command_table;
@@ -92,7 +97,7 @@ module pfx_table_engine
   always_comb begin
     selected = '0;
     for (int lane = 0; lane < SLOTS; lane++) begin
-      if (command_lane == 2'(lane)) begin
+      if (read_lane == 2'(lane)) begin
         selected = lane_rdata[lane];
       end
     end
