@@ -422,11 +422,18 @@ module pfx_lane
     decision6.sideband.queue <= queue5;
   end
 
+`ifndef SYNTHESIS
+  // from a random start the state is random until the reset has acted, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) reset_seen <= reset_seen | rst;
+
   // the table engine keeps its accesses out of lookup cycles
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(lookup && engine));
     end
   end
+`endif
 
 endmodule

@@ -390,10 +390,16 @@ module pfx_offset
     template8 <= template7;
   end
 
+`ifndef SYNTHESIS
+  // from a random start the state is random until the reset has acted, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) reset_seen <= reset_seen | rst;
+
   // placement bounds; a beat B with more than SLOTS starts cannot occur, because every start
   // of a beat lands in beat B only behind a residue of SLOTS starts, which no deferred start follows
   always_ff @(posedge clk) begin
-    if (!rst && valid7) begin
+    if (!rst && reset_seen && valid7) begin
       assert (fill <= 7'(WINDOW));
       for (int e = 0; e < ENTRIES; e++) begin
         if (present7[e]) begin
@@ -413,5 +419,6 @@ module pfx_offset
       end
     end
   end
+`endif
 
 endmodule

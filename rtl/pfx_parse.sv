@@ -464,11 +464,18 @@ module pfx_parse
     end
   end
 
+`ifndef SYNTHESIS
+  // from a random start the state is random until the reset has acted, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) reset_seen <= reset_seen | rst;
+
   // the transaction layer puts at most SLOTS starts in a beat
   always_ff @(posedge clk) begin
-    if (!rst && r0_valid) begin
+    if (!rst && reset_seen && r0_valid) begin
       assert ((r0_sop & ~start_assigned) == '0);
     end
   end
+`endif
 
 endmodule
