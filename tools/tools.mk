@@ -92,6 +92,13 @@ $(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(BENCH_TOP) --ti
   $(foreach cells,$(SIM_CELLS),-v $(cells)) $(2) $(BENCH_FILES) $(3) +period_ns=$(CORE_PERIOD_NS) > $(1) 2>&1
 endef
 
+# $(1): log, $(2): top, $(3): its parameters as NAME=VALUE, $(4): files; a directed top on the RTL
+define simulate_top
+$(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(2) --timescale $(BENCH_TIMESCALE) \
+  $(foreach cells,$(SIM_CELLS),-v $(cells)) $$(for parameter in $(3); do echo "-G $$parameter"; done) $(4) \
+  +period_ns=$(CORE_PERIOD_NS) > $(1) 2>&1
+endef
+
 # the simulator's line for a failed immediate assertion
 ASSERTION_FAILED = \[ProcAssertFail\] immediate assertion failed
 
