@@ -171,6 +171,23 @@ test:
 	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" > $(BENCH_PLUSARGS)
 	$(call simulate,$(TEST_DIR))
 
+# directed tops of the bench for what the sign-off bench cannot hold, on the level's RTL: a lane count
+# below four, and the core reset reaching the lanes at different times, as a reset tree spreads it
+DIRECTED_DIR = $(TEST_DIR)/directed
+DIRECTED_RUNS = slots2:niter_pfx_slots_tb:SLOTS=2 slots3:niter_pfx_slots_tb:SLOTS=3 reset_skew:niter_pfx_reset_skew_tb:
+
+test-directed:
+	@mkdir -p $(DIRECTED_DIR)
+	@status=0; \
+	for run in $(DIRECTED_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; top=$${rest%%:*}; parameters=$${rest#*:}; log=$(DIRECTED_DIR)/$$name.log; \
+	  $(call simulate_top,$$log,$$top,$$parameters,$(RTL_FILES) $(filter-out %/niter_pfx_tb.sv,$(BENCH_FILES)) tb/$$top.sv); \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$name"; else echo "FAIL  $$name ($$log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: test-directed
+
 # the macro gate assertion of the lanes, in the register test on a copy of the RTL in GATE_RTL_DIR:
 # FAIL when the assertion fires, PASS when the test passes without it
 GATE_LOG = $(CHECKS_DIR)/gate/registers.log
@@ -334,11 +351,8 @@ checks: check-scan check-reset-x check-targets check-floorplan
 
 # each check, given its bad input, must reach its own verdict of failure; a crash before it does not count
 CHECK_FAULTS = check-scan-fault:check-scan check-reset-x-fault:check-reset-x check-targets-fault:check-targets check-floorplan-fault:check-floorplan \
-  eco-check-wires-fault:eco-check-wires check-released-fault:check-released check-released-grade-fault:check-released check-released-lp-fault:check-released \
-  grade-check-scan-spare-fault:check-scan lp-check-scan-spare-fault:check-scan lp-check-gate-fault:gate-assertion \
-  a1-check-scan-spare-bypass-fault:check-scan a1-check-scan-spare-unlisted-fault:check-scan a1-check-scan-spare-tied-fault:check-scan \
-  a1-check-floorplan-spare-bypass-fault:check-floorplan a1-check-floorplan-spare-unlisted-fault:check-floorplan \
-  a1-check-floorplan-spare-tied-fault:check-floorplan a1-check-masks-fault:a1-check-masks
+  eco-check-wires-fault:eco-check-wires check-layouts-fault:check-layouts check-layouts-grade-fault:check-layouts check-layouts-lp-fault:check-layouts \
+  grade-check-scan-spare-fault:check-scan lp-check-scan-spare-fault:check-scan lp-check-gate-fault:gate-assertion
 
 check-faults:
 	@mkdir -p $(CHECKS_DIR)
@@ -351,7 +365,7 @@ check-faults:
 	done; \
 	exit $$status
 
-.PHONY: check-scan-spare-fault check-released check-released-fault check-released-grade-fault check-released-lp-fault check-floorplan-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks check-faults
+.PHONY: check-scan-spare-fault check-layouts check-layouts-fault check-layouts-grade-fault check-layouts-lp-fault check-floorplan-fault check-scan check-scan-fault check-reset-x check-reset-x-fault check-targets check-targets-fault checks check-faults
 
 # power of a signed-off level: its split by sign-off's instance table and activity, and an estimate of
 # the peak at line rate with the static drop at that power, all resting on the fakeram Liberty
@@ -454,46 +468,43 @@ include grade/grade.mk
 # the low-power part
 include lp/lp.mk
 
-# the speed grade's metal revision A1
-include a1/a1.mk
-
-# the released levels rebuild byte for byte: their routed DEF files against those of their releases
-RELEASED_SUMS = signoff/release_1_0_1.md5 signoff/release_1_1.md5 signoff/release_1_2.md5
+# every level rebuilds byte for byte: its routed DEF file against that of its last whole sign-off run
+LAYOUT_SUMS = signoff/layouts.md5
 
 # $(1): frozen DEF, $(2): ECO DEF, $(3): speed grade DEF, $(4): low-power DEF
-define released_check
+define layouts_check
 @status=0; \
 for pair in $(DESIGN_NAME):$(1) $(DESIGN_NAME)_eco:$(2) $(DESIGN_NAME)_1500:$(3) $(DESIGN_NAME)_lp:$(4); do \
   level=$${pair%%:*}; def=$${pair#*:}; \
-  want=$$(cat $(RELEASED_SUMS) | awk -v level=$$level '$$2 == level {print $$1}'); \
+  want=$$(awk -v level=$$level '$$2 == level {print $$1}' $(LAYOUT_SUMS)); \
   got=$$(md5sum < $$def | cut -d' ' -f1); \
-  if [ -n "$$want" ] && [ "$$got" = "$$want" ]; then echo "$$level: $$def $$got, as released"; \
-  else echo "$$level: $$def $$got, released $${want:-unknown}"; status=1; fi; \
+  if [ -n "$$want" ] && [ "$$got" = "$$want" ]; then echo "$$level: $$def $$got, as signed off"; \
+  else echo "$$level: $$def $$got, signed off $${want:-unknown}"; status=1; fi; \
 done; \
-if [ $$status -eq 0 ]; then echo "check-released: PASS"; else echo "check-released: FAIL"; exit 1; fi
+if [ $$status -eq 0 ]; then echo "check-layouts: PASS"; else echo "check-layouts: FAIL"; exit 1; fi
 endef
 
-check-released: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
-	$(call released_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def,$(LP_PNR_DIR)/final.def)
+check-layouts: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
+	$(call layouts_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def,$(LP_PNR_DIR)/final.def)
 
 # a copy of the frozen DEF, one of the speed grade's and one of the low-power part's, each with one cell moved
 # a site to the east: each must fail
-RELEASED_FAULT_DIR = $(CHECKS_DIR)/released_fault
+LAYOUTS_FAULT_DIR = $(CHECKS_DIR)/layouts_fault
 
-check-released-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
-	@mkdir -p $(RELEASED_FAULT_DIR)
-	@python3 tests/cases/move_cell.py $(PNR_DIR)/final.def $(RELEASED_FAULT_DIR)/moved.def 54
-	$(call released_check,$(RELEASED_FAULT_DIR)/moved.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def,$(LP_PNR_DIR)/final.def)
+check-layouts-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
+	@mkdir -p $(LAYOUTS_FAULT_DIR)
+	@python3 tests/cases/move_cell.py $(PNR_DIR)/final.def $(LAYOUTS_FAULT_DIR)/moved.def 54
+	$(call layouts_check,$(LAYOUTS_FAULT_DIR)/moved.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def,$(LP_PNR_DIR)/final.def)
 
-check-released-grade-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
-	@mkdir -p $(RELEASED_FAULT_DIR)
-	@python3 tests/cases/move_cell.py $(GRADE_PNR_DIR)/final.def $(RELEASED_FAULT_DIR)/moved_1500.def 54
-	$(call released_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(RELEASED_FAULT_DIR)/moved_1500.def,$(LP_PNR_DIR)/final.def)
+check-layouts-grade-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
+	@mkdir -p $(LAYOUTS_FAULT_DIR)
+	@python3 tests/cases/move_cell.py $(GRADE_PNR_DIR)/final.def $(LAYOUTS_FAULT_DIR)/moved_1500.def 54
+	$(call layouts_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(LAYOUTS_FAULT_DIR)/moved_1500.def,$(LP_PNR_DIR)/final.def)
 
-check-released-lp-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
-	@mkdir -p $(RELEASED_FAULT_DIR)
-	@python3 tests/cases/move_cell.py $(LP_PNR_DIR)/final.def $(RELEASED_FAULT_DIR)/moved_lp.def 54
-	$(call released_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def,$(RELEASED_FAULT_DIR)/moved_lp.def)
+check-layouts-lp-fault: $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def grade lp
+	@mkdir -p $(LAYOUTS_FAULT_DIR)
+	@python3 tests/cases/move_cell.py $(LP_PNR_DIR)/final.def $(LAYOUTS_FAULT_DIR)/moved_lp.def 54
+	$(call layouts_check,$(PNR_DIR)/final.def,$(ECO_PNR_DIR)/final.def,$(GRADE_PNR_DIR)/final.def,$(LAYOUTS_FAULT_DIR)/moved_lp.def)
 
 # hand-off views, one session a corner
 # their stamp, logs and run-time files stay beside them, so that the layout folder is only read
@@ -519,9 +530,9 @@ views: $(VIEWS_DIR)/$(VIEWS_NAME).lef
 
 # sign-off
 # each level in turn, the frozen one first: the whole sign-off and the project's checks, then the
-# hand-off views of the ECO database, the comparison of the released levels with their releases,
-# the speed grade's, the low-power part's and the metal revision's sign-off, checks and views, and
-# last each check on its bad input; fails at the end if any part failed.
+# hand-off views of the ECO database, the comparison of the routed DEF files with those signed off,
+# the speed grade's and the low-power part's sign-off, checks and views, the directed tops of the
+# bench, and last each check on its bad input; fails at the end if any part failed.
 # SIGNOFF_FLAGS passes flags to every run, such as --record, which writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -533,10 +544,10 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(NETLIST)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) check-released || status=1; \
+	$(MAKE) check-layouts || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) lp-signoff || status=1; \
-	$(MAKE) a1-signoff || status=1; \
+	$(MAKE) test-directed || status=1; \
 	$(MAKE) check-faults || status=1; \
 	exit $$status
 
@@ -568,7 +579,9 @@ CI_JOBS = 4
 
 ci: tools-check
 	$(MAKE) --output-sync=target -j $(CI_JOBS) ci-source ci-layout ci-eco-source ci-eco-layout ci-grade-source ci-grade-layout \
-    ci-lp-source ci-lp-layout ci-a1-source ci-a1-layout
+    ci-lp-source ci-lp-layout ci-directed
+
+ci-directed: test-directed
 
 ci-source:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) --out $(SIGNOFF_DIR)/ci_source
@@ -590,4 +603,4 @@ clean:
 FORCE:
 
 .PHONY: synth floorplan place cts route route-trial route-trial-run repair gds views signoff early eco-early check-floorplan picture equiv test
-.PHONY: tools-check ci ci-source ci-layout ci-eco-source ci-eco-layout clean FORCE
+.PHONY: tools-check ci ci-directed ci-source ci-layout ci-eco-source ci-eco-layout clean FORCE

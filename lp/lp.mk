@@ -56,7 +56,7 @@ lp-picture: lp-source
 
 # the bench at RTL in the simulator, every run of the level, with the gate assertion of each lane
 lp-test: lp-source
-	$(LP_MAKE) test
+	$(LP_MAKE) test test-directed
 
 # a copy of the level's RTL in which the function banks' gate register has lost its input: the
 # gate assertion must fire in the register test

@@ -195,7 +195,7 @@ reason = "the completer ignores the APB protection attributes, as the interface 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "each reset asserts asynchronously and is released through the reset synchronizer of its own domain"
+reason = "each reset is asynchronous at its pin and reaches only the reset synchronizer of its own domain, which samples rst_n on clk at its fall and its rise, and asserts presetn at once and releases it on pclk"
 
 [[crossing]]
 scheme = "synchroniser"
