@@ -62,18 +62,22 @@ module reset_x_tb;
     .scan_out()
   );
 
-  // checking starts at the first edge of each clock after its reset first falls, and never stops
+  // checking starts once each reset has first acted, and never stops. rst_n is sampled on clk, so the
+  // core outputs clear on the third clk edge after it falls, the APB outputs on the first pclk edge.
   bit core_armed;
   bit apb_armed;
+  int core_edges;
   string phase = "power-up";
   int samples;
   int unknown;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      core_armed <= 1'b1;
+    if (!rst_n && core_edges < 3) begin
+      core_edges <= core_edges + 1;
     end
   end
+
+  assign core_armed = core_edges >= 3;
 
   always @(posedge pclk) begin
     if (!presetn) begin
