@@ -29,7 +29,7 @@ Clocks and resets
    * - ``clk``
      - core clock, 709 ps (666 ps in the 1.5 GHz speed grade, whose behaviour in cycles is the same)
    * - ``rst_n``
-     - core reset of the whole port, active low, asserted asynchronously, at least 40 ns long
+     - core reset of the whole port, active low, asynchronous to ``clk`` and synchronized to it on both its fall and its rise, at least 40 ns long
    * - ``pclk``
      - APB clock, 10 ns, asynchronous to ``clk``
    * - ``presetn``
@@ -117,7 +117,7 @@ Ports
 Stream format
 -------------
 
-Both streams carry 64-byte beats of sixteen DWs. Within a DW, PCIe byte 0 is in bits 31:24, so the Fmt field of a header is in bits 31:29. A TLP occupies consecutive DWs, from the DW marked in ``sop`` to the DW marked in ``eop``, and may span beats. DWs outside every TLP are idle. A beat holds at most ``SLOTS`` TLP starts. The marks and sideband are meaningful only while ``valid`` is high. On the transmit side they are zero while ``tx_valid`` is low, and idle DWs carry zero.
+Both streams carry 64-byte beats of sixteen DWs. Within a DW, PCIe byte 0 is in bits 31:24, so the Fmt field of a header is in bits 31:29. A TLP occupies consecutive DWs, from the DW marked in ``sop`` to the DW marked in ``eop``, and may span beats. DWs outside every TLP are idle. A beat holds at most ``SLOTS`` TLP starts. The marks and sideband are meaningful only while ``valid`` is high. On the transmit side they are zero while ``tx_valid`` is low, and idle DWs carry zero. ``tx_data`` is free while ``tx_valid`` is low. On the receive side, idle DWs, the data while ``rx_valid`` is low and the ``rx_egress`` fields beyond the beat's starts may hold any value.
 
 A TLP consists of at most two local prefixes, then at most four end-to-end prefixes, then a header of three or four DWs, then data and digest. The block reads these fields:
 
@@ -131,7 +131,7 @@ A TLP consists of at most two local prefixes, then at most four end-to-end prefi
    * - local or end-to-end prefix
      - bit 28 = 0 (local) or 1 (end-to-end)
    * - prefix type
-     - bits 27:24. Local: 0000b MR-IOV, 1110b vendor L0, 1111b vendor L1. End-to-end: 0001b PASID, 0010b extended TPH, 1110b vendor E0, 1111b vendor E1. Other values are reserved.
+     - bits 27:24. Local: 0000b MR-IOV, 1110b vendor L0, 1111b vendor L1. End-to-end: 0000b TPH (the extended TPH prefix), 0001b PASID, 1110b vendor E0, 1111b vendor E1. Other values are reserved.
    * - PASID prefix
      - bit 23 privileged mode requested (PMR), bit 22 execute requested (ER), bits 19:0 PASID
    * - extended TPH prefix
@@ -143,7 +143,7 @@ A TLP consists of at most two local prefixes, then at most four end-to-end prefi
    * - function ID
      - header DW 1 bits 31:16: the Requester ID of a request, the Completer ID of a completion
    * - steering tag ST[7:0]
-     - header DW 1 bits 15:8 for a request with data, bits 7:0 for a request without data
+     - header DW 1 bits 15:8 (byte 6) for a memory write (Type 00000 with data), bits 7:0 (byte 7) for every other request, such as a memory read or an AtomicOp (FetchAdd, Swap, CAS)
 
 Credits
 -------
@@ -157,18 +157,20 @@ The transaction layer must follow these rules:
 * it puts at most ``SLOTS`` starts in a beat,
 * it gives every start an egress port from 0 to 8.
 
+A valid beat may hold no DW of a TLP. It uses a credit, and nothing leaves for it.
+
 The crossbar port must follow these rules:
 
 * it grants at most 255 credits beyond the beats it has received,
 * it must grant at least 32 credits in total for the full beat rate,
-* after ``rst_n`` rises it pulses ``tx_credit`` no earlier than the eighth rising edge of ``clk``.
+* its first pulse of ``tx_credit`` may be sampled at the eighth rising edge of ``clk`` after ``rst_n`` rises, or later.
 
-The block returns an ingress credit in each cycle in which all of these hold, and in no other: ``rst_n`` is high and the block's reset has been released, CTRL.ENABLE is set, no table command or clear row has waited 32 cycles, and the output budget covers the reservations (specification, section "Egress buffer and credits"). It sends a beat only while it holds a crossbar credit.
+The block returns an ingress credit in each cycle in which all of these hold, and in no other: the block's core reset is not in effect (section "Resets"), CTRL.ENABLE is set, no table command or clear row has waited 32 cycles, and the output budget covers the reservations (specification, section "Egress buffer and credits"). It sends a beat only while it holds a crossbar credit.
 
 Latency
 -------
 
-With credits available on both sides and the transaction layer following its rules, a DW received in cycle t leaves in cycle t+10 when nothing has been inserted in front of it since the block was last empty, and at the latest in cycle t+11 while the backlog in front of it is below 16 DWs. The backlog is the number of DWs by which insertions and the starts rule have pushed the stream back, less the idle DWs and empty cycles since. It stays below 16 DWs at the link's line rate, where at most 70% of the cycles carry a beat. A back-to-back burst of TLPs that all receive an inserted DW can build a larger backlog, because the output carries at most 16 DWs a cycle. Each further 16 DWs then add one cycle, up to at most t+27.
+With credits available on both sides and the transaction layer following its rules, a DW received in cycle t leaves in cycle t+10 when neither an insertion nor the starts rule has pushed the stream back since the block was last empty, and at the latest in cycle t+11 while the backlog in front of it is below 16 DWs. The backlog is the number of DWs by which insertions and the starts rule have pushed the stream back, less the idle DWs and empty cycles since. It stays below 16 DWs at the link's line rate, where at most 70% of the cycles carry a beat. A back-to-back burst of TLPs that all receive an inserted DW can build a larger backlog, because the output carries at most 16 DWs a cycle. Each further 16 DWs then add one cycle, up to at most t+27.
 
 Editing
 -------
@@ -321,7 +323,7 @@ PASID entry:
 
 The read and write permissions are stored for software and not checked. The privileged and execute permissions are checked against PMR and ER (reason 9).
 
-Steering entry: bits 3e+2:3e hold the queue class for egress port e (0 to 8). Bits 31:27 are reserved.
+Steering entry: bits 3e+2:3e hold the queue class for egress port e (0 to 8). Bits 31:27 are reserved, stored and ignored.
 
 The macro contents are undefined after power-up and are not changed by either reset. Software clears or writes the tables before it sets CTRL.ENABLE.
 
@@ -360,7 +362,7 @@ Registers are 32 bits wide at word addresses on ``apb_paddr``. Every register is
    * - 0x01C
      - TABLE_COMMAND
      - WO
-     - write 1: write TABLE_DATA to the entry in every copy. Write 2: read the entry of the copy given by READ_LANE into TABLE_DATA. Reads zero.
+     - write 1: write TABLE_DATA to the entry in every copy. Write 2: read the entry into TABLE_DATA from the copy given by READ_LANE, or from lane 0's copy when READ_LANE is ``SLOTS`` or more. Reads zero.
    * - 0x040 + 4e
      - EGRESS_POLICY e (0 to 8)
      - RW
@@ -370,11 +372,11 @@ Registers are 32 bits wide at word addresses on ``apb_paddr``. Every register is
      - RW
      - TLPs blocked with reason r; a write of any value clears it
 
-Reserved bits read zero and ignore writes. Fields read back as written, MAX_E2E values 5 to 7 included. All reset values are zero. A write of CLEAR while a clear runs is ignored. A counter stops at its largest value, 0xFFFFFFFF, until it is written. BLOCK_COUNT 9 counts like the others.
+Reserved bits read zero and ignore writes. Fields read back as written, MAX_E2E values 5 to 7 and READ_LANE values of ``SLOTS`` or more included. All reset values are zero. A write of CLEAR while a clear runs is ignored. Its ENABLE and READ_LANE fields are written. A counter stops at its largest value, 0xFFFFFFFF, until it is written. BLOCK_COUNT 9 counts like the others.
 
-An access completes with PSLVERR, and has no effect, when its address is not in the table or not word aligned, when a write has a ``apb_pstrb`` other than 1111b, or when TABLE_COMMAND is written with a value other than 1 or 2 or with table 3 in TABLE_INDEX. Index bits above a table's size are ignored. ``apb_pprot`` is ignored. For the steering table only TABLE_DATA_LO is used, and a read command sets TABLE_DATA_HI to zero.
+An access completes with PSLVERR, and has no effect, when its address is not in the table or not word aligned, when a write has a ``apb_pstrb`` other than 1111b, or when TABLE_COMMAND is written with a value other than 1 or 2 or with table 3 in TABLE_INDEX. Any other write to STATUS completes without PSLVERR. It has no effect, except at revision A1 (section "STATUS at revision A1"). Index bits above a table's size are ignored. ``apb_pprot`` is ignored. For the steering table only TABLE_DATA_LO is used, and a read command sets TABLE_DATA_HI to zero.
 
-A write to TABLE_COMMAND completes when the command has been carried out in every copy. A write or read command waits for a cycle in which no lane makes a lookup. After it, or a row of a clear, has waited 32 cycles, ingress credits stop until the command, or the clear and any command behind it, is done, so it completes within a bounded time once the block is drained. A clear takes 256 such cycles and runs after its APB write has completed.
+A write to TABLE_COMMAND completes when the command has been carried out in every copy. A write or read command waits for a cycle in which no lane makes a lookup. After it, or a row of a clear, has waited 32 cycles, ingress credits stop until the command, or the clear and any command behind it, is done, so it completes within a bounded time once the block is drained. A clear starts when the core side carries out its write, before the write completes, and takes 256 such cycles. A read after the write sees CLEAR and STATUS bit 0 set until it is done.
 
 STATUS at revision A1
 ---------------------
@@ -405,7 +407,7 @@ BLOCKED r is set at the clock edge at which BLOCK_COUNT r takes an increment, th
 
 A write to STATUS that completes without PSLVERR clears each BLOCKED bit that is written with 1 and leaves the others. Writing bit 0 or bits 31:11 has no effect. A write with ``apb_pstrb`` other than 1111b completes with PSLVERR and clears nothing, as for every register. When an event of reason r falls in the cycle in which the clearing write takes effect, BLOCKED r stays set, so no event is lost. ``rst_n`` clears every BLOCKED bit, ``presetn`` none.
 
-A read returns the bits as they are in the cycle in which the core side finishes the access. The bits are read together with bit 0, so a read while a clear runs gives bit 0 set and the BLOCKED bits as they stand. A TLP blocked with reason r that has left on ``tx`` before the setup phase of a read has set BLOCKED r in that read's answer, unless a clearing write completed between the two. After a clearing write, a TLP of reason r that has left on ``tx`` before the write's setup phase does not set the bit again, a TLP received on ``rx`` after the write's ``apb_pready`` does, and those in between may or may not.
+A read returns the bits as they are in the cycle in which the core side finishes the access. The bits are read together with bit 0, so a read while a clear runs gives bit 0 set and the BLOCKED bits as they stand. A TLP blocked with reason r that has left on ``tx`` before the setup phase of a read has set BLOCKED r in that read's answer, unless a clearing write completed between the two. After a clearing write, a TLP of reason r that has left on ``tx`` before the write's setup phase does not set the bit again, a TLP received on ``rx`` after the write's ``apb_pready`` does, and those in between may or may not. Section "Where requests meet" gives when a TLP counts as received after an access or as having left before it.
 
 Where requests meet
 -------------------
@@ -423,23 +425,27 @@ Where requests meet
      - The counter takes the number of increments of that cycle. No event after the write's cycle is lost.
    * - A counter write while blocked TLPs pass
      - At the pins: a TLP of that reason that has left on ``tx`` before the write's setup phase is not counted after the write. A TLP that is received on ``rx`` after the write's ``apb_pready`` is counted. Those in between may be counted or not.
+   * - A counter read while blocked TLPs pass
+     - It counts every TLP of that reason that has left on ``tx`` before its setup phase and none received on ``rx`` after its ``apb_pready``.
    * - An EGRESS_POLICY write while TLPs are in flight
      - A TLP uses the register's value in the cycle of its lookup.
    * - CTRL.ENABLE cleared
      - Credits already returned stay valid. No further credit is returned.
    * - An APB access while the core is in reset
-     - It completes at once with PSLVERR and has no effect.
+     - It completes with PSLVERR after one wait state and has no effect.
    * - An APB access cut off by ``rst_n``
-     - It completes with PSLVERR, or normally if the core had already acknowledged it. A write that was cut off may or may not have taken effect, and is never carried out after the reset ends. A table write reaches every copy in one cycle, so the copies never differ. A clear cut off leaves some rows cleared in every copy.
+     - It completes with PSLVERR, or normally if the core had already acknowledged it. A write that was cut off may or may not have taken effect, and is never carried out after the reset ends. A table write or clear row that the core carries out when ``rst_n`` falls reaches every copy or none, so the copies never differ. A clear cut off leaves some rows cleared in every copy.
    * - Lookups during a clear
      - Each row reads its old entry until the clear has passed it, then zero.
    * - An APB access cut off by ``presetn``
      - The APB side abandons it and never answers it. The core side carries it out as it was made, or not at all, so a write may or may not take effect. No access is carried out with an address, data or strobe that the bus carried after ``presetn`` fell. The first access after the reset waits until the core side has finished, and is then carried out normally.
 
+A TLP is received after an access when its first beat is sampled after the ``pclk`` edge at which the access completes, and has left before an access when its last beat is sampled at or before the ``pclk`` edge that starts its setup phase.
+
 Resets
 ------
 
-``rst_n`` resets the core domain: the pipeline, the residue and the egress buffer are emptied, the credit counts are zero, and the registers and counters return to their reset values, so ENABLE must be set again. Both clocks must run during each reset, because the registers clear synchronously. ``tx_valid`` and ``rx_credit`` are low from the first ``clk`` edge after ``rst_n`` falls until traffic has passed after the release. The block releases its logic on the second or third rising edge of ``clk`` after ``rst_n`` rises. The transaction layer and the crossbar port take the same ``rst_n``: they set their credit counts to zero and drop a TLP that was cut off.
+``rst_n`` resets the core domain: the pipeline, the residue and the egress buffer are emptied, the credit counts are zero, and the registers and counters return to their reset values, so ENABLE must be set again. Both clocks must run during each reset, because the registers clear synchronously. ``rst_n`` is sampled on ``clk`` at its fall as at its rise, so the core reset starts and ends in step with ``clk``, and every register and every table write sees it begin in the same cycle. The core reset takes hold on the second rising edge of ``clk`` after ``rst_n`` falls, or on the third when ``rst_n`` falls within a flip-flop's setup window of the first. ``tx_valid`` and ``rx_credit`` are therefore low from the third rising edge of ``clk`` after ``rst_n`` falls, or the fourth, until traffic has passed after the release. The block releases its logic on the second or third rising edge of ``clk`` after ``rst_n`` rises. The transaction layer and the crossbar port take the same ``rst_n``: they set their credit counts to zero, drop a TLP that was cut off, and ignore the beats that the block still sends and the credits that it still returns before its outputs are low.
 
 ``presetn`` resets only the APB side of the handshake. Registers and tables keep their contents. From the first ``pclk`` edge after ``presetn`` falls, ``apb_pready`` and ``apb_pslverr`` are low until an access that starts after the reset completes.
 

@@ -37,7 +37,7 @@ Clocking
 
 ``clk`` clocks the whole data path, the tables, the registers, the counters and the table engine. ``pclk`` clocks only the APB completer and its half of the request and acknowledge handshake. The two clocks are asynchronous. The only crossings are the handshake's request and acknowledge, each through a two-flop synchronizer, the address, write data and read data held stable behind them, and each domain's reset synchronized into the other.
 
-Each domain has a reset synchronizer: the reset asserts asynchronously and releases on the second rising edge after the reset input rises. Every functional register uses a synchronous reset from that synchronizer, because ASAP7 scan flip-flops have no asynchronous reset. Wide data registers that need no reset load through a clock gate (ICG, test enable on ``scan_en``), which removes their load multiplexers and saves their clock power while no beat passes.
+Each domain has a reset synchronizer of two flip-flops. The core's (``pfx_clocked_reset_sync``) samples ``rst_n`` on ``clk`` at its fall as at its rise, so the core reset asserts and releases on the second or third rising edge of ``clk`` after ``rst_n`` changes, and every register and every SRAM write, enable and clock-gate control sees it begin in the same cycle. The APB domain's (``pfx_reset_sync``) asserts asynchronously and releases on the second rising edge of ``pclk`` after ``presetn`` rises. Every functional register uses a synchronous reset from its domain's synchronizer, because ASAP7 scan flip-flops have no asynchronous reset. Wide data registers that need no reset load through a clock gate (ICG, test enable on ``scan_en``), which removes their load multiplexers and saves their clock power while no beat passes.
 
 Clock tree depth
 ~~~~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ The output budget is the crossbar credits held, C, plus the free buffer entries,
 
 * F >= N + 1, so the buffer can hold one extra beat for every beat that may arrive, and
 * C + F >= 2(N + 1) + R, where R is 1 while the residue holds DWs and until a flushed residue has reached the buffer,
-* N stays below 15, the most credits the transaction layer may hold,
+* N is at most 14 before the cycle's credit, so the transaction layer holds at most 15,
 
 and the other conditions of the interface document hold. The first rule keeps the buffer from overflowing when crossbar credits are plentiful but only one beat leaves a cycle. The second keeps it from overflowing while the crossbar withholds credits.
 
@@ -197,14 +197,14 @@ The table engine serves the APB table commands and the clear. A write goes to ev
 Control and clock crossing
 --------------------------
 
-The APB completer latches the address, write data and strobes in the access phase and raises a request. The core side synchronizes it, carries out the access, loads the read data and error flag into holding registers and raises the acknowledge. The APB side synchronizes the acknowledge, completes the access from the holding registers and drops its request. The core side then drops the acknowledge, and the next request waits until the APB side has seen it low. Each side clears its half of the handshake in its own reset. While the core is in reset, as seen through the synchronized core reset, an access completes at once with PSLVERR.
+The APB completer latches the address, write data and strobes in the access phase and raises a request. The core side synchronizes it, carries out the access, loads the read data and error flag into holding registers and raises the acknowledge. The APB side synchronizes the acknowledge, completes the access from the holding registers and drops its request. The core side then drops the acknowledge, and the next request waits until the APB side has seen it low. Each side clears its half of the handshake in its own reset. While the core is in reset, as seen through the synchronized core reset, an access completes with PSLVERR without a request to the core side.
 
 The core side copies the access into registers of its own in the cycle it takes the request, and works only from the copy. After ``presetn`` alone it finishes the access it had started from that copy without raising the acknowledge, and takes no request that it had already served. A new request from the APB side, which may come as soon as the acknowledge reads low, is taken after that. So an access after the APB reset waits until the core side has finished, and nothing can change the address or data under an access in progress.
 
 Resets
 ------
 
-Every register clears synchronously, so both clocks must run while their resets are asserted, and the outputs reach their reset values at the first ``clk`` or ``pclk`` edge after the assertion. ``rst_n`` must last at least 40 ns: the core synchronizer needs two ``clk`` edges, the APB side needs two ``pclk`` edges to see the core in reset, and one more ``pclk`` period covers an access in flight, so four ``pclk`` periods suffice. The core logic, including all ten pipeline registers, clears in the first cycle of the synchronized reset. ``presetn`` has the same minimum for the same reasons. The crossbar's first ``tx_credit`` after ``rst_n`` must come no earlier than the eighth ``clk`` edge, because the block releases on the second or third edge and a credit pulse before that would be lost.
+Every register clears synchronously, so both clocks must run while their resets are asserted. The outputs reach their reset values at the first edge of their clock after the synchronized reset asserts, which is the third or fourth ``clk`` edge after ``rst_n`` falls and the first ``pclk`` edge after ``presetn`` falls. ``rst_n`` must last at least 40 ns: the core synchronizer needs up to three ``clk`` edges to assert the core reset and one more to clear the registers, the APB side needs two ``pclk`` edges to see the core in reset, and one more ``pclk`` period covers an access in flight, so four ``pclk`` periods suffice. The core logic, including all ten pipeline registers, clears in the first cycle of the synchronized reset. ``presetn`` has the same minimum for the same reasons. The crossbar's first pulse of ``tx_credit`` may be sampled at the eighth rising edge of ``clk`` after ``rst_n`` rises, or later, because the block releases on the second or third edge and a credit pulse before that would be lost.
 
 Scan
 ----
