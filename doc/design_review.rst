@@ -549,3 +549,53 @@ The release 1.2 record and its open items were read again before the metal revis
      - minor
      - The plan's section Clock gates and the run record "Low-power part" say so.
      - final netlist of ``niter_pfx_lp`` (``clkbuf_0_*`` on the 32 gate outputs)
+
+Repair review
+-------------
+
+Four defects were found at the ports of the released levels, and requirement 7's latency in insertion bursts was read again against the bench. The core reset's assertion in step with ``clk`` changes the plan's reset scheme, so its cases were worked through the plan as for the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - A memory read behind an end-to-end prefix of type 0000b, the extended TPH prefix of the PCI Express Base Specification (section "End-End TLP Prefix Processing"), was blocked with reason 3 and answered with UR, and a prefix of the reserved type 0010b passed as extended TPH, so ST[8] was never used.
+     - serious
+     - The parser, the reference model and the interface take 0000b as extended TPH and every end-to-end type other than 0000b, 0001b, 1110b and 1111b as reserved.
+     - ``cases`` (steering entry 1A5h through ST[8], and type 0010b blocked and counted, with the expected values written out)
+   * - R-2
+     - A CAS with TH set took its steering tag from byte 6, its Tag, and went to the queue class of the wrong steering entry. FetchAdd and Swap did the same.
+     - serious
+     - ST[7:0] comes from byte 6 of a memory write only, and from byte 7 of every other request (section "TPH Rules" of the same specification).
+     - ``cases`` (CAS, FetchAdd and Swap with three- and four-DW headers, and memory writes with TH)
+   * - R-3
+     - At ``SLOTS`` = 2, a read command with READ_LANE 2 or 3 issued no read and never completed, and after 32 cycles stopped the ingress credits until ``rst_n``.
+     - serious
+     - A READ_LANE of ``SLOTS`` or more reads lane 0's copy, since every copy holds the same entries. At ``SLOTS`` = 4 the synthesized logic is unchanged.
+     - ``make test-directed`` (``niter_pfx_slots_tb`` at ``SLOTS`` 2 and 3, without and under traffic)
+   * - R-4
+     - ``rst_n`` falling 30 ps before the edge at which the lanes register a table write, with the reset tree reaching lane k 20 ps x k later, left lanes 0 and 1 with the old entry and lanes 2 and 3 with the new one, because the reset synchronizer asserted asynchronously and the lanes' write registers sit at the four corners of the core.
+     - serious
+     - The core reset is sampled on ``clk`` by two flip-flops at its fall as at its rise, so every register and macro control sees it begin at the same edge, and the spread of the reset tree is timed as a path within the cycle.
+     - ``make test-directed`` (``niter_pfx_reset_skew_tb``, seven offsets from -100 ps to +50 ps), ``resets``
+   * - R-5
+     - With the reset sampled on ``clk``, the block still sends beats and returns credits on the first two or three edges after ``rst_n`` falls, while the transaction layer and the crossbar port are already in reset.
+     - minor
+     - The interface and the integration notes say that both sides ignore the block's beats and credits while ``rst_n`` is low and that the outputs are low from the third or fourth edge. The 40 ns minimum still covers the synchronizer, since four ``clk`` periods are 2.8 ns.
+     - ``resets`` (outputs checked low from the fourth edge after each fall), project reset check (outputs known from the third edge)
+   * - R-6
+     - From a random start the core reset is random for two edges, and the lane, parser and offset assertions judged random state (``resets``, random start seeds 1, 2 and 7).
+     - minor
+     - Each assertion waits until the reset has been high once, as the egress buffer's did (V-9). The gates are for simulation only, and the synthesized netlists are unchanged.
+     - ``resets`` (random start, seed 7)
+   * - R-7
+     - 1,500 four-DW reads back to back, four to a beat, toward insert-mode egresses with crossbar credits available reach 18 cycles, against requirement 7's 11, while the latency goal was fed only by the workload at line rate, where it cannot fail.
+     - serious
+     - No fix (V-3): each beat makes 20 output DWs against 16 that can leave, and a credit rule that held 11 cycles would have to reserve the insertions of every beat already credited, up to 15, which costs the line rate. The workload now ends with this burst, so the goal reads 18 and stands open in signoff/pending at every level, and the integration notes give the crossbar's owner the bound of 27.
+     - ``workload`` (FIGURE latency_cycles)

@@ -46,7 +46,7 @@ Exceptions at the top
 The timing models hold the arcs of the block but not every exception of its constraints. In the functional mode the top adds the block's own exceptions at its pins:
 
 * ``set_false_path -setup`` from ``scan_in*`` and to ``scan_out*``, since the chain ends carry data only while ``scan_en`` is high. ``write_timing_model`` does not carry the exception to an output port into the model.
-* ``rst_n`` and ``presetn`` bounded to one period of their own clock with ``set_max_delay -ignore_clock_latency`` and no hold check, since each asserts asynchronously and reaches only a reset synchronizer.
+* ``rst_n`` and ``presetn`` bounded to one period of their own clock with ``set_max_delay -ignore_clock_latency`` and no hold check, since each is asynchronous at the pin and reaches only a reset synchronizer.
 * ``scan_en`` held at 0 by case analysis.
 
 In the shift mode the top holds ``scan_en`` at 1 and times both clocks at 10 ns.
@@ -68,7 +68,7 @@ Clocks and resets
    * - ``presetn``
      - the APB reset, at least 40 ns
 
-``rst_n`` is shared because a reset of this block alone would zero the egress credits it holds and cut a TLP at ``tx``, with no way to recover either. The transaction layer and the crossbar port must set their credit counts to zero and drop a TLP that was cut off when ``rst_n`` asserts. The crossbar port must not pulse ``tx_credit`` before the eighth ``clk`` edge after ``rst_n`` rises, because this block's release takes two or three edges.
+``rst_n`` is shared because a reset of this block alone would zero the egress credits it holds and cut a TLP at ``tx``, with no way to recover either. The transaction layer and the crossbar port must set their credit counts to zero and drop a TLP that was cut off when ``rst_n`` asserts. They must also ignore the block's beats and credits while ``rst_n`` is low, because this block samples ``rst_n`` on ``clk`` and its core reset takes hold two or three edges after the fall. The crossbar port's first pulse of ``tx_credit`` may be sampled at the eighth rising edge of ``clk`` after ``rst_n`` rises, or later, because this block's release takes two or three edges.
 
 Clock insertion delay
 ---------------------
@@ -151,37 +151,12 @@ The low-power part draws half the ECO database's power at the workload, which is
 Metal revision A1
 -----------------
 
-``niter_pfx_1500_a1`` is the 1.5 GHz part with STATUS bits 10:1 (BLOCKED 1 to 10, write one to clear), made in the masks from V1 to M5 on the routed speed grade. Nothing else differs from ``niter_pfx_1500``: the ports, the port budgets, the latency in cycles, the credit rules, every other register, the exceptions above, the die, core, pin shapes, layers and pin order, and every cell and its place. Sign-off proves the base layers, pins, pin order and outline equal to the speed grade's routed DEF, and the masks from V5 to M9 unchanged. ``make a1-views`` writes its views, named ``niter_pfx_1500_a1``, into ``build/a1/views``.
+``niter_pfx_1500_a1`` was made in the masks from V1 to M5 on the speed grade of release 1.1, which the speed grade laid out anew after the RTL repairs replaces. It is not part of this hand-off, and it was never signed off (run record "Metal revision A1"). Its stage and patches run at commit ``5dcb940``.
 
-.. list-table::
-   :header-rows: 1
+Latency
+-------
 
-   * - Item
-     - ``niter_pfx_1500``
-     - ``niter_pfx_1500_a1``
-   * - STATUS bits 10:1
-     - read zero, ignore writes
-     - BLOCKED 1 to 10 (interface specification, section "STATUS at revision A1")
-   * - masks
-     - as released
-     - V1, M2, V2, M3, V3, M4, V4 and M5 changed; M1 and V5 to M9 unchanged
-   * - setup, SS / TT / FF
-     - +48.0 / +147.8 / +185.5 ps
-     - -185.5 / +88.7 / +188.4 ps: misses at SS (signoff/pending)
-   * - hold, SS / TT / FF
-     - +20.2 / +12.7 / +6.6 ps
-     - +21.2 / +13.2 / +7.4 ps
-   * - power at the workload, TT (sign-off)
-     - 236.0 mW
-     - 236.0 mW
-   * - static IR drop at the workload, VDD / VSS (sign-off)
-     - 1.32% / 1.45%
-     - 1.32% / 1.45%
-   * - core clock insertion delay, SS / TT / FF
-     - 255 / 190 / 156 ps
-     - unchanged (the tree is A0's)
-
-Its views are written from its own routed database. The revision's new and changed nets run between registers inside the block, from the register block's access, event count and reset registers to the new registers and the read data register, so no path at a port gains a gate. A top that holds A0 can take A1 in its place without a change of floorplan, power grid or clock tree, and its software reads BLOCKED in STATUS instead of polling ten counters. The revision is not signed off: it misses setup and the slew limit at SS inside the block, on paths that end at its new registers, the read data register and the event counters, and meets them at TT and FF (run record "Metal revision A1", layout F). Its routed netlist is proved equal to the A1 RTL. A top that needs the 1.5 GHz part at SS takes A0.
+The crossbar arbiter schedules cut-through from the early header on a fixed latency. A DW leaves 10 or 11 cycles after it arrives while the transaction layer's traffic stays at the link's line rate, at most 70% of the cycles with a beat, and at any rate when no egress inserts a local prefix. Requirement 7's limit of 11 cycles is not met in a back-to-back burst of TLPs that each receive an inserted DW. Each input beat then makes up to 20 output DWs, 16 of which can leave a cycle, and each further 16 DWs of backlog add a cycle, up to at most 27 (interface specification, section "Latency"). The bench's burst of 1,500 four-DW reads, four to a beat, toward inserting egresses reaches 18 cycles at every level (run record "RTL repairs"), and signoff/pending lists the miss. An arbiter that assumes 11 cycles must allow for DWs that leave up to 27 cycles after they arrive in such bursts.
 
 Credits
 -------
