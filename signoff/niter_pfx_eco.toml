@@ -29,120 +29,132 @@ except = [
   "u_regs.g_count[9].g_counter.value[3]$_SDFF_PP0_", "u_regs.g_count[9].g_counter.value[4]$_SDFF_PP0_", "u_regs.g_count[9].g_counter.value[5]$_SDFF_PP0_", "u_regs.g_count[9].g_counter.value[6]$_SDFF_PP0_",
   "u_regs.g_count[9].g_counter.value[7]$_SDFF_PP0_", "u_regs.g_count[9].g_counter.value[8]$_SDFF_PP0_", "u_regs.g_count[9].g_counter.value[9]$_SDFF_PP0_",
   # cells of the old cones left without loads
-  "_064772_", "_064773_", "_064774_", "_064775_",
-  "_064779_", "_064780_", "_064782_", "_064783_",
-  "_064784_", "_064785_", "_064786_", "_064787_",
-  "_064788_", "_064789_", "_064790_", "_064791_",
-  "_064792_", "_064793_", "_064795_", "_064797_",
-  "_064798_", "_064799_", "_064800_", "_064801_",
-  "_064817_", "_064818_", "_064819_", "_064820_",
-  "_064821_", "_064838_", "_064839_", "_065073_",
-  "_065075_", "_065076_", "_065077_", "_065079_",
-  "_065080_", "_065081_", "_065082_", "_065083_",
-  "_065084_", "_065086_", "_065087_", "_065089_",
-  "_065090_", "_065091_", "_065092_", "_065093_",
-  "_065094_", "_065097_", "_065098_", "_065099_",
-  "_065100_", "_065101_", "_065102_", "_065103_",
-  "_065104_", "_065105_", "_065106_", "_065110_",
-  "_065165_", "_065177_", "_065178_", "_065179_",
-  "_065180_", "_065622_", "_065656_", "_065657_",
-  "_065658_", "_065660_", "_065661_", "_065662_",
-  "_065839_", "_065840_", "_066123_", "_066124_",
-  "_066125_", "_066126_", "_066127_", "_066128_",
-  "_066129_", "_066130_", "_066131_", "_066132_",
-  "_066133_", "_066134_", "_066135_", "_066136_",
-  "_066153_", "_066154_", "_066200_", "_066201_",
-  "_066202_", "_066718_", "_068009_", "_068988_",
-  "_068989_", "_070062_", "_070063_", "_070064_",
-  "_070065_", "_081971_", "_081972_", "_081973_",
-  "_081974_", "_082109_", "_082171_", "_082201_",
-  "_082205_", "_082206_", "_082207_", "_082208_",
-  "_082209_", "_082211_", "_082212_", "_082223_",
-  "_082260_", "_082968_", "_082969_", "_082970_",
-  "_082971_", "_082972_", "_082973_", "_083050_",
-  "_083051_", "_083326_", "_083361_", "_083362_",
-  "_083363_", "_083364_", "_085700_", "_085701_",
-  "_085702_", "_085703_", "_086075_", "_086120_",
-  "_086121_", "_086122_", "_086123_", "_086124_",
-  "_086125_", "_086783_", "_086784_", "_086785_",
-  "_086786_", "_086793_", "_086794_", "_087011_",
-  "_087030_", "_087036_", "_088551_", "_088552_",
-  "_088558_", "_089524_", "_089526_", "_089531_",
-  "_089532_", "_089536_", "_089539_", "_089540_",
-  "_089543_", "_089544_", "_089549_", "_089550_",
-  "_089551_", "_089552_", "_089553_", "_089554_",
-  "_089562_", "_089563_", "_089564_", "_089565_",
-  "_089566_", "_089567_", "_089568_", "_089569_",
-  "_089570_", "_089571_", "_089572_", "_089573_",
-  "_089574_", "_089575_", "_089576_", "_089577_",
-  "_089578_", "_089579_", "_089580_", "_089581_",
-  "_089582_", "_089583_", "_089584_", "_089585_",
-  "_089586_", "_089587_", "_089588_", "_089589_",
-  "_089590_", "_089591_", "_089592_", "_089593_",
-  "_089594_", "_089595_", "_089596_", "_089597_",
-  "_089598_", "_089599_", "_089600_", "_089601_",
-  "_089602_", "_089603_", "_089604_", "_089605_",
-  "_089606_", "_089607_", "_089608_", "_089609_",
-  "_089610_", "_089611_", "_089612_", "_089613_",
-  "_089614_", "_089615_", "_089616_", "_089617_",
-  "_089618_", "_089619_", "_089620_", "_089621_",
-  "_089622_", "_089623_", "_089624_", "_089625_",
-  "_089626_", "_089627_", "_089628_", "_089629_",
-  "_089630_", "_089631_", "_089643_", "_089644_",
-  "_089645_", "_089647_", "_089648_", "_089649_",
-  "_089650_", "_089651_", "_089652_", "_089653_",
-  "_089654_", "_089655_", "_089656_", "_089657_",
-  "_089658_", "_089659_", "_089660_", "_089661_",
-  "_089662_", "_089663_", "_089664_", "_089665_",
-  "_089669_", "_089670_", "_089671_", "_089672_",
-  "_089673_", "_089674_", "_089675_", "_089676_",
-  "_089677_", "_089678_", "_089679_", "_089680_",
-  "_089681_", "_089682_", "_089683_", "_089684_",
-  "_089685_", "_089686_", "_089687_", "_089688_",
-  "_089689_", "_089690_", "_089691_", "_089692_",
-  "_089693_", "_089694_", "_089695_", "_089696_",
-  "_089697_", "_089698_", "_089699_", "_089700_",
-  "_089701_", "_089702_", "_089703_", "_089704_",
-  "_089705_", "_089706_", "_089707_", "_089708_",
-  "_089709_", "_089710_", "_089711_", "_089712_",
-  "_089713_", "_089714_", "_089715_", "_089716_",
-  "_089717_", "_089718_", "_089719_", "_089720_",
-  "_089721_", "_089722_", "_089723_", "_089724_",
-  "_089725_", "_089726_", "_089866_", "_089867_",
-  "_089868_", "_089869_", "_089870_", "_089871_",
-  "_089872_", "_089873_", "_089874_", "_089875_",
-  "_089876_", "_089879_", "_089880_", "_089890_",
-  "_089891_", "_092419_", "_092420_", "_093064_",
-  "_095056_", "_095060_", "_095061_", "_095500_",
-  "_095537_", "_095538_", "_095539_", "_095576_",
-  "_095577_", "_095578_", "_095579_", "_095580_",
-  "_095581_", "_095586_", "_095587_", "_095588_",
-  "_095589_", "_095598_", "_095600_", "_095601_",
-  "_095602_", "_095603_", "_095604_", "_095605_",
-  "_095606_", "_095607_", "_095608_", "_095609_",
-  "_095610_", "_095877_", "_095878_", "_095881_",
-  "_095882_", "_095883_", "_095884_", "_095885_",
-  "_095886_", "_095887_", "_095888_", "_095889_",
-  "_095890_", "_095891_", "_095892_", "_095893_",
-  "_095896_", "_096512_", "_096513_", "_096514_",
-  "_096515_", "_096516_", "_096517_", "_096520_",
-  "_098320_", "_098321_", "_098322_", "_098323_",
-  "_098324_", "_098325_", "_098328_", "_098329_",
-  "_098330_", "_098353_", "_098354_", "_098361_",
-  "_098362_", "_098363_", "_098366_", "_098367_",
-  "_098368_", "_098526_", "_098529_", "_098530_",
-  "_098531_", "_098532_", "_098533_", "_098534_",
-  "_098535_", "_098536_", "_100056_", "rebuffer12342",
-  "rebuffer12343", "rebuffer12345", "rebuffer15289", "rebuffer15290",
-  "rebuffer1828", "rebuffer1829", "rebuffer1831", "rebuffer19017",
-  "rebuffer2033", "rebuffer4784", "rebuffer5672", "rebuffer5697",
-  "rebuffer5698", "rebuffer59", "rebuffer6302", "rebuffer6303",
-  "rebuffer8318", "rebuffer8415", "rebuffer8424", "rebuffer8425",
-  "rebuffer9238", "rebuffer9239", "remap15537", "remap15538",
-  "remap15539", "remap15540", "remap15541", "remap16302",
-  "remap16303", "remap17095", "remap17096", "remap18457",
-  "remap18458", "remap18810", "remap18811", "remap18885",
-  "remap18886", "remap18887", "remap18931",
+  "_063315_", "_063316_", "_063389_", "_063798_",
+  "_063799_", "_063800_", "_063801_", "_064040_",
+  "_064090_", "_064091_", "_064092_", "_064114_",
+  "_064528_", "_064531_", "_064532_", "_064562_",
+  "_064563_", "_064564_", "_064566_", "_064567_",
+  "_064568_", "_064569_", "_064570_", "_064571_",
+  "_064572_", "_064573_", "_064574_", "_064575_",
+  "_064658_", "_064659_", "_064660_", "_064661_",
+  "_064662_", "_064663_", "_064664_", "_064665_",
+  "_064666_", "_064667_", "_064668_", "_064669_",
+  "_064670_", "_064671_", "_064814_", "_064815_",
+  "_064816_", "_064824_", "_064825_", "_064826_",
+  "_064827_", "_064828_", "_064852_", "_064855_",
+  "_064867_", "_065571_", "_065572_", "_065573_",
+  "_065574_", "_065575_", "_065576_", "_065577_",
+  "_065578_", "_065579_", "_065580_", "_065581_",
+  "_065582_", "_065583_", "_065590_", "_065606_",
+  "_065612_", "_065622_", "_065631_", "_065648_",
+  "_065655_", "_065657_", "_065658_", "_065659_",
+  "_065660_", "_065662_", "_065663_", "_065664_",
+  "_065665_", "_065666_", "_065667_", "_065669_",
+  "_065670_", "_065671_", "_065672_", "_065673_",
+  "_065674_", "_065675_", "_065676_", "_065677_",
+  "_065678_", "_065679_", "_065680_", "_065687_",
+  "_065688_", "_065689_", "_065690_", "_065691_",
+  "_065692_", "_065693_", "_065694_", "_065695_",
+  "_065696_", "_065697_", "_065706_", "_065707_",
+  "_065761_", "_065777_", "_065799_", "_065800_",
+  "_065801_", "_065802_", "_065803_", "_065804_",
+  "_065805_", "_065806_", "_065807_", "_065808_",
+  "_065809_", "_065810_", "_065945_", "_065946_",
+  "_065947_", "_068236_", "_068237_", "_068267_",
+  "_068908_", "_068911_", "_068913_", "_068917_",
+  "_068922_", "_068923_", "_069183_", "_069184_",
+  "_069185_", "_069186_", "_069196_", "_069199_",
+  "_069201_", "_070175_", "_070176_", "_082702_",
+  "_082703_", "_082911_", "_082930_", "_082932_",
+  "_082933_", "_082934_", "_082935_", "_082936_",
+  "_082937_", "_082938_", "_082939_", "_082940_",
+  "_082941_", "_082942_", "_082943_", "_082952_",
+  "_082954_", "_082956_", "_082957_", "_082958_",
+  "_082959_", "_083122_", "_083202_", "_083203_",
+  "_083692_", "_083693_", "_083694_", "_083695_",
+  "_083704_", "_083735_", "_083740_", "_083741_",
+  "_083764_", "_083787_", "_083809_", "_083810_",
+  "_083811_", "_083812_", "_083813_", "_083814_",
+  "_083832_", "_083855_", "_083856_", "_083857_",
+  "_083858_", "_083859_", "_084079_", "_084081_",
+  "_084082_", "_084083_", "_084084_", "_084085_",
+  "_084130_", "_084132_", "_084133_", "_084168_",
+  "_084301_", "_084305_", "_084306_", "_084307_",
+  "_084308_", "_084309_", "_084310_", "_084311_",
+  "_084312_", "_084785_", "_084843_", "_084872_",
+  "_084873_", "_084882_", "_084883_", "_084941_",
+  "_084945_", "_085013_", "_085014_", "_085015_",
+  "_085016_", "_085017_", "_085018_", "_085019_",
+  "_085020_", "_085021_", "_085022_", "_085023_",
+  "_085024_", "_085025_", "_085026_", "_085060_",
+  "_085061_", "_085323_", "_085324_", "_085454_",
+  "_085455_", "_085536_", "_085537_", "_085539_",
+  "_085540_", "_085603_", "_085604_", "_085611_",
+  "_085612_", "_086934_", "_090301_", "_090302_",
+  "_090303_", "_090304_", "_090305_", "_090306_",
+  "_090307_", "_090308_", "_090309_", "_090310_",
+  "_090637_", "_090838_", "_090839_", "_091086_",
+  "_091087_", "_091088_", "_091089_", "_091090_",
+  "_091156_", "_091157_", "_091158_", "_091159_",
+  "_091160_", "_091161_", "_091162_", "_091163_",
+  "_091164_", "_091167_", "_091168_", "_091169_",
+  "_091170_", "_091171_", "_091174_", "_091175_",
+  "_091176_", "_091177_", "_091178_", "_091179_",
+  "_091180_", "_091181_", "_091182_", "_091183_",
+  "_091184_", "_091185_", "_091186_", "_091187_",
+  "_091188_", "_091189_", "_091190_", "_091191_",
+  "_091192_", "_091193_", "_091194_", "_091195_",
+  "_091196_", "_091197_", "_091198_", "_091199_",
+  "_091200_", "_091227_", "_091420_", "_091521_",
+  "_091527_", "_091528_", "_091529_", "_091530_",
+  "_092869_", "_092870_", "_092871_", "_092872_",
+  "_092873_", "_092874_", "_092875_", "_092876_",
+  "_092877_", "_092878_", "_092879_", "_092880_",
+  "_092881_", "_092882_", "_092883_", "_092884_",
+  "_092885_", "_092899_", "_092900_", "_092901_",
+  "_092902_", "_092903_", "_092904_", "_092905_",
+  "_092953_", "_092954_", "_093003_", "_093004_",
+  "_093284_", "_093285_", "_093286_", "_093438_",
+  "_093439_", "_093729_", "_094216_", "_094217_",
+  "_094218_", "_094219_", "_094220_", "_094221_",
+  "_094222_", "_094223_", "_094224_", "_094225_",
+  "_094226_", "_094229_", "_094737_", "_096191_",
+  "_096192_", "_096193_", "_096194_", "_096195_",
+  "_096196_", "_096200_", "_096264_", "_096265_",
+  "_096266_", "_096267_", "_096268_", "_096269_",
+  "_096270_", "_096271_", "_096272_", "_096273_",
+  "_096274_", "_096275_", "_096276_", "_096277_",
+  "_096278_", "_096279_", "_096280_", "_096281_",
+  "_096282_", "_096283_", "_096284_", "_096285_",
+  "_096286_", "_096287_", "_096288_", "_096289_",
+  "_096290_", "_096291_", "_096292_", "_096293_",
+  "_096294_", "_096295_", "_096296_", "_096297_",
+  "_096298_", "_096299_", "_096302_", "_096303_",
+  "_096304_", "_096305_", "_096417_", "_096418_",
+  "_096956_", "_096957_", "_096959_", "_096960_",
+  "_096961_", "_096962_", "_096963_", "_096964_",
+  "_096965_", "_096966_", "_096967_", "_096968_",
+  "_096969_", "_096970_", "_096971_", "_096972_",
+  "_096973_", "_097197_", "_097475_", "_097609_",
+  "_098912_", "_098913_", "_098914_", "_098915_",
+  "_098916_", "_098917_", "_098918_", "_098919_",
+  "_098920_", "_098921_", "_098922_", "_098923_",
+  "_098924_", "_098925_", "_098926_", "_098927_",
+  "_098928_", "_098929_", "_098977_", "_099248_",
+  "_099249_", "_099250_", "_099251_", "_099252_",
+  "_099253_", "_100259_", "_100260_", "_100261_",
+  "_100262_", "_100263_", "_100264_", "_100265_",
+  "_100266_", "_100270_", "_100271_", "_100282_",
+  "_100299_", "_100300_", "rebuffer10", "rebuffer11",
+  "rebuffer12", "rebuffer13", "rebuffer13243", "rebuffer13244",
+  "rebuffer13245", "rebuffer13501", "rebuffer13556", "rebuffer14",
+  "rebuffer16963", "rebuffer1705", "rebuffer1706", "rebuffer1708",
+  "rebuffer1710", "rebuffer1711", "rebuffer18", "rebuffer19",
+  "rebuffer1909", "rebuffer21", "rebuffer25", "rebuffer32",
+  "rebuffer35", "rebuffer38", "rebuffer5484", "rebuffer5520",
+  "rebuffer8191", "rebuffer8192", "rebuffer8890", "rebuffer8891",
+  "rebuffer8892", "rebuffer9", "rebuffer9755", "remap16093",
+  "remap16094", "remap16095",
 ]
 reason = "the ECO removes the cells of the old cones that lost their loads, and hangs its new flip-flops (the R5 permissions of each lane and the counter of reason 9) on leaves of the clock tree; its added cells, the spare cells that it wires in and the fill placed again move no frozen cell"
 
