@@ -148,12 +148,13 @@ endef
 eco-check-wires: $(ECO_PNR_DIR)/final.def $(PNR_DIR)/final.def
 	$(call wires_check,$<,$(ECO_WIRES_DIR))
 
-# a copy of the ECO layout in which a new net loses a load pin and another gets a stub: must fail
+# a copy of the ECO layout in which a new net loses a load pin and another gets a stub, both chosen
+# by name from the change's new nets: must fail
 ECO_WIRES_FAULT_DIR = $(ECO_CHECKS_DIR)/wires_fault
 
 eco-check-wires-fault: $(ECO_PNR_DIR)/final.def $(PNR_DIR)/final.def
 	@mkdir -p $(ECO_WIRES_FAULT_DIR)
-	@CUT_DEF=$< CUT_COPY=$(ECO_WIRES_FAULT_DIR)/cut.def CUT_NET=eco__023228_ STUB_NET=eco__023229_ \
+	@CUT_DEF=$< CUT_COPY=$(ECO_WIRES_FAULT_DIR)/cut.def CUT_PREFIX=eco__ \
 	  openroad -no_init -no_splash -exit tests/cases/wire_cut.tcl > $(ECO_WIRES_FAULT_DIR)/cut.log 2>&1 \
 	  || { tail -5 $(ECO_WIRES_FAULT_DIR)/cut.log; exit 2; }
 	@grep -E "taken off|stub on" $(ECO_WIRES_FAULT_DIR)/cut.log
