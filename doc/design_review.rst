@@ -590,7 +590,7 @@ Four defects were found at the ports of the released levels, and requirement 7's
      - The interface and the integration notes say that both sides ignore the block's beats and credits while ``rst_n`` is low and that the outputs are low from the third or fourth edge. The 40 ns minimum still covers the synchronizer, since four ``clk`` periods are 2.8 ns.
      - ``resets`` (outputs checked low from the fourth edge after each fall), project reset check (outputs known from the third edge)
    * - R-6
-     - From a random start the core reset is random for two edges, and the lane, parser and offset assertions judged random state (``resets``, random start seeds 1, 2 and 7).
+     - From a random start the core reset is random for two edges, and the lane, parser and offset assertions, and the low-power part's gate assertion, judged random state (``resets``, random start seeds 1, 2 and 7).
      - minor
      - Each assertion waits until the reset has been high once, as the egress buffer's did (V-9). The gates are for simulation only, and the synthesized netlists are unchanged.
      - ``resets`` (random start, seed 7)

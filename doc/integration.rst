@@ -73,7 +73,7 @@ Clocks and resets
 Clock insertion delay
 ---------------------
 
-The block's core clock tree reaches its registers 313 ps after the ``clk`` pin at SS, 229 ps at TT and 182 ps at FF (mean arrival at the registers, sign-off figures of the ECO database in the release 1.0.1 run). ``pclk`` reaches its registers after 93, 66 and 52 ps. Port budgets count from the mean arrival at the port registers, which lie within 7.4 ps of it, so the top balances the transaction layer's and the crossbar port's registers to these figures. The timing models carry the same delays as clock tree path delays. The plan's clocking section says what sets the depth of the tree.
+The block's core clock tree reaches its registers 272 ps after the ``clk`` pin at SS, 198 ps at TT and 158 ps at FF (mean arrival at the registers, sign-off figures of the ECO database, run record "RTL repairs"). ``pclk`` reaches its registers after 111, 81 and 64 ps. Port budgets count from the mean arrival at the port registers, which lie within 5.8 ps of it, so the top balances the transaction layer's and the crossbar port's registers to these figures. The timing models carry the same delays as clock tree path delays. The plan's clocking section says what sets the depth of the tree.
 
 Speed grade
 -----------
@@ -93,22 +93,22 @@ Speed grade
      - 280 ps / 355 ps / 4 ns
      - the same, in absolute time
    * - core clock insertion delay, SS / TT / FF
-     - 313 / 229 / 182 ps
-     - 255 / 190 / 156 ps
+     - 272 / 198 / 158 ps
+     - 256 / 193 / 160 ps
    * - power at the workload, TT
-     - 227.2 mW
-     - 236.0 mW
+     - 227.6 mW
+     - 236.9 mW
    * - static IR drop, VDD / VSS
      - 1.27% / 1.39%
-     - 1.32% / 1.45%
+     - 1.32% / 1.49%
    * - SLVT share
-     - 8.22%
-     - 16.31%
+     - 7.84%
+     - 12.19%
    * - pins, layers, outline
      - as listed below
      - unchanged
 
-The top balances the transaction layer's and the crossbar port's registers to the faster part's shorter insertion delay, which its timing models carry as clock tree path delays. The reset and clock-crossing bounds that the top adds for ``rst_n`` and the core side of the crossings are one period of 666 ps. With ideal supplies on its M9 pins the faster part drops 1.32% on VDD and 1.45% on VSS at 236.0 mW, which leaves the top 1.68% and 1.55% of the supply (sign-off run of the speed grade, run record "Speed grade"), with the same caveat on the macros' power as above. The part has 22 further spare-cell groups over its core, which the plan's section Speed grade describes.
+The top balances the transaction layer's and the crossbar port's registers to the faster part's shorter insertion delay, which its timing models carry as clock tree path delays. The reset and clock-crossing bounds that the top adds for ``rst_n`` and the core side of the crossings are one period of 666 ps. With ideal supplies on its M9 pins the faster part drops 1.32% on VDD and 1.49% on VSS at 236.9 mW, which leaves the top 1.68% and 1.51% of the supply (sign-off run of the speed grade, run record "RTL repairs"), with the same caveat on the macros' power as above. The part has 22 further spare-cell groups over its core, which the plan's section Speed grade describes.
 
 Low-power part
 --------------
@@ -187,11 +187,11 @@ Pins and layers
      - ``apb_*``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_*``, in the gap of the south macro row
      - M5 and M7
 
-Signals use M2 to M7, and M1 only inside the cells. M8 and M9 carry the block's power straps, and the VDD and VSS pins of the abstract are the M9 straps (53 and 51 shapes), which the top's grid joins from above. The static IR drop limit of 3% per rail is shared between the levels, because their drops add. With ideal supplies on its M9 pins the block drops 1.27% on VDD and 1.39% on VSS (release 1.0.1 run), which leaves 1.73% and 1.61% of the 0.7 V supply to the top's grid and bumps.
+Signals use M2 to M7, and M1 only inside the cells. M8 and M9 carry the block's power straps, and the VDD and VSS pins of the abstract are the M9 straps (53 and 51 shapes), which the top's grid joins from above. The static IR drop limit of 3% per rail is shared between the levels, because their drops add. With ideal supplies on its M9 pins the block drops 1.27% on VDD and 1.39% on VSS (sign-off run of the ECO database, run record "RTL repairs"), which leaves 1.73% and 1.61% of the 0.7 V supply to the top's grid and bumps.
 
-The drop is read at 227.2 mW. The standard cells draw 13.6 mW at the workload. The 32 SRAM macros are counted at 213.6 mW, which is their fakeram Liberty power at the workload (125.6 mW, 94.2 mW for the 24 of 256x64 and 31.4 mW for the 8 of 256x32) plus the specification's IR figures of 3 mW for each 256x64 and 2 mW for each 256x32 (88 mW), which sign-off adds to each instance. The specification's figures alone, with the same cells, give 101.6 mW. A static drop grows with the current, so the block's figure counts the macros more heavily than the specification asks, and the 1.73% and 1.61% are the least that the top may take. A top that budgets the block at the specification's macro figures should still keep this share until a real macro's power is known, because the fakeram Liberty is not a real macro's view.
+The drop is read at 227.6 mW. The standard cells draw 14.0 mW at the workload. The 32 SRAM macros are counted at 213.6 mW, which is their fakeram Liberty power at the workload (125.6 mW, 94.2 mW for the 24 of 256x64 and 31.4 mW for the 8 of 256x32) plus the specification's IR figures of 3 mW for each 256x64 and 2 mW for each 256x32 (88 mW), which sign-off adds to each instance. The specification's figures alone, with the same cells, give 102.0 mW. A static drop grows with the current, so the block's figure counts the macros more heavily than the specification asks, and the 1.73% and 1.61% are the least that the top may take. A top that budgets the block at the specification's macro figures should still keep this share until a real macro's power is known, because the fakeram Liberty is not a real macro's view.
 
 Scan
 ----
 
-Sixteen chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, each from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 10 ns on both clocks with ``scan_en`` high. In the ECO database chains 0 to 14 hold 1,288 to 1,321 flip-flops and chain 15 holds 84, since the ECO's 51 new flip-flops joined the nearest chains; the frozen database has 1,288 or 1,289 on each ``clk`` chain. The speed grade has 1,291 or 1,292 on each ``clk`` chain and 84 on chain 15, and the low-power part 1,293 or 1,294 and 84. The 44 spare flip-flops of each are on no chain. The tables cannot be written while ``scan_en`` is high.
+Sixteen chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, each from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 10 ns on both clocks with ``scan_en`` high. In the ECO database chains 0 to 14 hold 1,288 to 1,318 flip-flops and chain 15 holds 84, since the ECO's 51 new flip-flops joined the nearest chains; the frozen database has 1,288 or 1,289 on each ``clk`` chain. The speed grade has 1,291 or 1,292 on each ``clk`` chain and 84 on chain 15, and the low-power part 1,293 or 1,294 and 84. The 44 spare flip-flops of each are on no chain. The tables cannot be written while ``scan_en`` is high.
