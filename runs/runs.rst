@@ -417,7 +417,39 @@ Each row is one run of the full-size design, or of its sources only where the st
      - 0
      - 0
      - 12,981
+   * - rtl_repairs, frozen design laid out anew, whole sign-off with ``--record``
+     - signoff, SIGNOFF OPEN (latency goal as signoff/pending lists)
+     - +15.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 12,849
+   * - rtl_repairs, ECO stage on the new frozen database, whole sign-off with ``--record``
+     - signoff, SIGNOFF OPEN (latency goal as signoff/pending lists)
+     - +14.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,900
+   * - rtl_repairs, speed grade laid out anew, whole sign-off with ``--record``
+     - signoff, SIGNOFF OPEN (latency goal as signoff/pending lists)
+     - +9.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,891
+   * - rtl_repairs, low-power part laid out anew, whole sign-off with ``--record``
+     - signoff, SIGNOFF FAIL (slew at SS, 9 pins, worst 349.9 ps; latency goal open)
+     - +8.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 13,130
 
 The rows whose slack comes from the flow's last report rather than from sign-off were checked against the stage logs of their own runs. In that report each scene lists the hold slack of every clock group ahead of the setup slack, so the first ``clk`` line under ``scene func_slow`` or ``scene func_fast`` is hold and the second is setup. Of these rows, only layout C of the speed grade still has its logs. The summary of its repair stage, the last stage that reports, gives +7.9 ps of setup for ``clk`` at SS, which the worst setup path printed after it confirms, a TNS of 0 ns and +6.7 ps of hold for ``clk`` at FF (``pclk`` +8.3 ps). Its setup and TNS stand, and its hold, which the row gave as not timed, now reads +6.7 ps. The logs of layout_1, of the seed 1 route in the R6 margin run and of the seed 0, 1 and 3 routes in route_seeds no longer exist, so those figures could not be checked and stand as first recorded. No row that could be checked had its setup and hold figures exchanged. The route_seeds row gives +14.8 ps and +7.8 ps for every seed, which are exactly the reading of the released seed's routed layout on extracted wires (not global-route parasitics, as the row's record says), so they may not be each trial's own figures. Its hold figure is that of ``clk`` alone, while ``pclk`` at FF read +6.8 ps in the released layout.
 
-runs/signoff.csv holds the figures of the frozen and ECO levels from the release run (release_1), and of the speed grade and the low-power part from their first whole sign-off runs with ``--record`` (speed_grade, low_power), and of the metal revision from the sign-off of its layout F with ``--record`` (metal_revision_a1), which later runs are held to.
+runs/signoff.csv holds the figures of the four levels from their whole sign-off runs with ``--record`` after the RTL repairs (rtl_repairs), which later runs are held to. The metal revision's rows stay in the file at commit ``5dcb940``, where its stage runs.
