@@ -126,16 +126,16 @@ Low-power part
      - 106.9 mW
    * - power at line rate, TT (project estimate)
      - 262.1 mW, every macro clocked, in the burst of requests
-     - 200.5 mW, in a burst of requests with a PASID prefix and TPH (layout of release 1.2)
+     - 200.6 mW, in a burst of requests with a PASID prefix and TPH
    * - static IR drop at the workload, VDD / VSS (sign-off)
      - 1.27% / 1.39%
      - 0.48% / 0.51%
    * - static IR drop at line rate, VDD / VSS (project estimate)
      - 1.27% / 1.39%
-     - 1.27% / 2.06% (layout of release 1.2)
+     - 1.27% / 2.43%
    * - share of the 3% left to the top, VDD / VSS
      - 1.73% / 1.61%
-     - 1.73% / 0.94%, read at the peak
+     - 1.73% / 0.57%, read at the peak
    * - core clock insertion delay, SS / TT / FF
      - 272 / 198 / 158 ps
      - 287 / 210 / 168 ps
@@ -146,7 +146,7 @@ Low-power part
      - as listed below
      - unchanged
 
-The low-power part draws half the ECO database's power at the workload, which is mostly the APB bring-up, but its macros' clocks run again at line rate. Its peak lies in a burst of four-DW requests with a PASID prefix and TPH, four to a beat and a beat in every cycle, which enables half the macros. The project's analysis simulates that burst and the workload's phase of minimum-size TLPs on the final netlist and takes the higher, 200.5 mW in the burst against 199.1 mW, which the top's thermal budget takes. At that power the project's grid analysis, which gives sign-off's drops at the workload's power, reads 1.27% on VDD and 2.06% on VSS, so the top keeps 1.73% and 0.94% of the 0.7 V supply, read at the peak and never at the workload's 0.47% and 0.51%. The worst VSS drop lies in the short rows of the south pin gap, whose rails reach the grid through one via stack each, under the clock gates of the PASID macros of lanes 2 and 3, which switch in every cycle of the burst. With these figures the low-power part, not the ECO database, sets the top's VSS share. The ECO database clocks every macro at the workload too, and at line rate it draws 260.4 mW in the phase of minimum-size TLPs (46.9 mW of cells) and 262.1 mW in the burst of requests, while its worst drop stays at 1.27% and 1.39% at the same macros, so its share above holds at line rate. These figures are the project's estimates (run record "Low-power part"), resting on the fakeram Liberty and the specification's macro figures. The low-power part's peak and its drop at the peak were estimated on the layout of release 1.2 and have not been taken again on the repaired layout, while the ECO database's figures at line rate are the repaired layout's (run record "RTL repairs"). The insertion delay is 15 ps deeper than the 1.41 GHz part's at SS, and the gated macros need nothing from the top.
+The low-power part draws half the ECO database's power at the workload, which is mostly the APB bring-up, but its macros' clocks run again at line rate. Its peak lies in a burst of four-DW requests with a PASID prefix and TPH, four to a beat and a beat in every cycle, which enables half the macros. The project's analysis simulates that burst and the workload's phase of minimum-size TLPs on the final netlist and takes the higher, 200.6 mW in the burst against 199.1 mW, which the top's thermal budget takes. At that power the project's grid analysis, which gives sign-off's drops at the workload's power, reads 1.27% on VDD and 2.43% on VSS, so the top keeps 1.73% and 0.57% of the 0.7 V supply, read at the peak and never at the workload's 0.48% and 0.51%. The worst VSS drop lies in the short rows of the south pin gap, whose rails reach the grid through one via stack each, at the clock gate of lane 2's PASID macro, which switches in every cycle of the burst. With these figures the low-power part, not the ECO database, sets the top's VSS share. The ECO database clocks every macro at the workload too, and at line rate it draws 260.4 mW in the phase of minimum-size TLPs (46.9 mW of cells) and 262.1 mW in the burst of requests, while its worst drop stays at 1.27% and 1.39% at the same macros, so its share above holds at line rate. These figures are the project's estimates on the repaired layouts (run record "RTL repairs"), resting on the fakeram Liberty and the specification's macro figures. The insertion delay is 15 ps deeper than the 1.41 GHz part's at SS, and the gated macros need nothing from the top.
 
 Metal revision A1
 -----------------

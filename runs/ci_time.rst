@@ -57,3 +57,7 @@ The sdc, constrained and exceptions checks share one audit of every path in both
      - ``4e2d1db``
      - 77 min 46 s
      - pass: the same parts, with the revision's stage at layout F (its slack step, two route passes, 27 markers then none) and the equivalence checker proving the revision (EQUIVALENT) in place of the ten minutes without an answer; routed DEFs of all five levels as on main (A1 ``5578a10c``, and the four released ones as in their releases)
+   * - clean checkout, four levels after the RTL repairs, empty HOME (``.ci/run``), beside the low-power part's whole sign-off and its power analysis
+     - ``5182e7d``
+     - 88 min 58 s
+     - pass: the frozen and patched source checks, the directed bench tops, the four levels' flows to GDS with their early, floorplan, target and equivalence checks and layout runs, the ECO's frozen comparison; routed DEF files of all four levels as in their recorded sign-off runs (signoff/layouts.md5). An earlier clean run of ``a2d951e`` failed in 23 minutes on the low-power part's gate assertion in sign-off's resets run (run record "RTL repairs")

@@ -179,7 +179,33 @@ The layouts differ from those of release 1.2 in every placed cell, so no figure 
 Checks, proofs and views
 ------------------------
 
-The project's checks passed at every level: the scan shift through all 16 chains (frozen 1,288 or 1,289 flip-flops on each ``clk`` chain, ECO 1,288 to 1,318, speed grade 1,291 or 1,292, low-power part 1,293 or 1,294, 84 on chain 15), the reset check on the RTL, the synthesized and, at the later levels, the final netlist, the targets and the floorplan check, and at the ECO level the except list and the wire ends of the 1,724 touched nets. The equivalence checker proved the routed netlist of each level equal to its RTL (EQUIVALENT). ``make views``, ``make grade-views`` and ``make lp-views`` wrote the hand-off views, each mode and corner in a session of its own. ``make test-directed`` passed on the frozen RTL and, in ``make lp-test``, on the low-power part's, beside the bench's nine runs there. Sign-off's early check passed on each level's placed DEF. ``make check-faults`` showed each check failing on its bad input: the scan, reset, target and floorplan checks, the ECO's wire-end check, the layout comparison with a moved cell in the frozen, the speed grade's and the low-power part's DEF, the spare flip-flop condition at the speed grade and at the low-power part, and the gate assertion.
+The project's checks passed at every level: the scan shift through all 16 chains (frozen 1,288 or 1,289 flip-flops on each ``clk`` chain, ECO 1,288 to 1,318, speed grade 1,291 or 1,292, low-power part 1,293 or 1,294, 84 on chain 15), the reset check on the RTL, the synthesized and, at the later levels, the final netlist, the targets and the floorplan check, and at the ECO level the except list and the wire ends of the 1,724 touched nets. The equivalence checker proved the routed netlist of each level equal to its RTL (EQUIVALENT). ``make views``, ``make grade-views`` and ``make lp-views`` wrote the hand-off views, each mode and corner in a session of its own. ``make test-directed`` passed on the frozen RTL and, in ``make lp-test``, on the low-power part's, beside the bench's nine runs there. Sign-off's early check passed on each level's placed DEF. ``make check-faults``, run once more after the wire check's bad input was mended, showed each check failing on its bad input: the scan, reset, target and floorplan checks, the ECO's wire-end check, the layout comparison with a moved cell in the frozen, the speed grade's and the low-power part's DEF, the spare flip-flop condition at the speed grade and at the low-power part, and the gate assertion.
+
+Power at line rate
+------------------
+
+``make eco-power-peak PEAK_CLOCKED_SHARE=1`` and ``make lp-power-peak`` ran on the repaired layouts, four threads each, the second beside a clean checkout's ``.ci/run``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (project estimate, TT)
+     - ``niter_pfx_eco``
+     - ``niter_pfx_lp``
+   * - power at the workload (sign-off)
+     - 227.6 mW
+     - 106.9 mW
+   * - phase of minimum-size TLPs
+     - 260.4 mW (46.9 mW of cells, every macro clocked)
+     - 199.1 mW
+   * - burst of requests with a PASID prefix and TPH
+     - 262.1 mW
+     - 200.6 mW
+   * - static IR drop at the higher phase, VDD / VSS
+     - 1.27% / 1.39%
+     - 1.27% / 2.43%
+
+The low-power part's worst VSS drop in the burst lies at the clock gate of lane 2's PASID macro in the short rows of the south pin gap, as on release 1.2's layout, and is 0.37 points higher (2.43% against 2.06%), so the top keeps 0.57% of the supply on VSS.
 
 Not run
 -------
