@@ -62,7 +62,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 synth: $(NETLIST)
 
 # layout
-STAGES = floorplan place cts route repair finish
+STAGES = floorplan place cts route electrical repair finish
 STAGE_SCRIPTS = $(foreach stage,$(STAGES) views eco revision revision_hold revision_finish revision_check revision_taps,flow/$(stage).tcl)
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
 LAYOUT_INPUTS = $(FLOW_HELPERS) $(wildcard $(PNR_HOOKS)/*.tcl) flow/config.mk $(LEVEL_CONFIG) $(FUNC_SDC) $(SHIFT_SDC)
@@ -85,7 +85,8 @@ $(eval $(call layout_stage,floorplan,$(NETLIST),floorplan))
 $(eval $(call layout_stage,place,$(PNR_DIR)/floorplan.odb,place))
 $(eval $(call layout_stage,cts,$(PNR_DIR)/place.odb,cts))
 $(eval $(call layout_stage,route,$(PNR_DIR)/cts.odb,route))
-$(eval $(call layout_stage,repair,$(PNR_DIR)/route.odb,repair))
+$(eval $(call layout_stage,electrical,$(PNR_DIR)/route.odb,electrical))
+$(eval $(call layout_stage,repair,$(PNR_DIR)/electrical.odb,repair))
 $(eval $(call layout_stage,finish,$(PNR_DIR)/repair.odb,final))
 
 # each stage writes a DEF beside its database, and the last one the netlist too
@@ -146,6 +147,7 @@ floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
+electrical: $(PNR_DIR)/electrical.odb
 repair: $(PNR_DIR)/repair.odb
 gds: $(PNR_DIR)/final.gds
 
@@ -602,5 +604,5 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan place cts route route-trial route-trial-run repair gds views signoff early eco-early check-floorplan picture equiv test
+.PHONY: synth floorplan place cts route electrical route-trial route-trial-run repair gds views signoff early eco-early check-floorplan picture equiv test
 .PHONY: tools-check ci ci-directed ci-source ci-layout ci-eco-source ci-eco-layout clean FORCE

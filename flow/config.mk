@@ -109,6 +109,10 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_LAYER = M4
 export TOP_POWER_LAYER = M9
 export ROUTE_ADJUSTMENT = 0.25
+# slew, capacitance and fanout on the extracted wires, the scan enable timed as a signal: rounds of
+# repair and routing at most, and the percent of each limit kept in hand by the repair
+export ELECTRICAL_ROUNDS = 3
+export ELECTRICAL_MARGIN = 5
 # seeds 0 and 1 left markers on M2 while detailed routing still started on M1; since it starts on M2,
 # seeds 0 to 3 route the released clock-tree database without a marker, and 2 is kept as released
 export ROUTE_SEED ?= 2

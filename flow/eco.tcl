@@ -735,4 +735,17 @@ global_connect
 check_placement
 save_stage final
 write_verilog $::env(PNR_DIR)/final.v
+
+# the limits on the routed wires as extracted, the scan enable timed as a signal, as the flow's
+# electrical stage judges them (flow/limits.tcl); the ECO changes no frozen cell to meet them, so a
+# pin over a limit stops it
+source flow/limits.tcl
+time_scan_enable
+extract_wires $::env(PNR_DIR)/limits.spef
+set over [limit_violations $::env(PNR_DIR)/limits]
+file delete $::env(PNR_DIR)/limits.spef
+report_nearest_limits
+if {$over > 0} {
+  error "$over pins over a limit on the ECO's routed wires"
+}
 puts "eco: done in [expr {[clock seconds] - $start_time}] s"

@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $::env(PNR_DIR)/route.odb
+read_db $::env(PNR_DIR)/electrical.odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(RC_TCL)
