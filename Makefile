@@ -165,6 +165,24 @@ route-trial: $(PNR_DIR)/cts.odb
 route-trial-run:
 	$(call run_layout,route,route,PNR_DIR=$(ROUTE_TRIAL_DIR) ROUTE_SEED=$(ROUTE_TRIAL_SEED),$(ROUTE_TRIAL_DIR))
 
+# the electrical stage on a copy of the routed database with no round of repair allowed: where a pin is
+# over a limit, as at the low-power part before the stage, it must stop
+ELECTRICAL_FAULT_DIR = $(CHECKS_DIR)/electrical_fault
+
+electrical-fault: $(PNR_DIR)/route.odb
+	@rm -rf $(ELECTRICAL_FAULT_DIR) && mkdir -p $(ELECTRICAL_FAULT_DIR) && cp $< $(ELECTRICAL_FAULT_DIR)/route.odb
+	@$(MAKE) --no-print-directory electrical-fault-run > /dev/null 2>&1; \
+	log=$(ELECTRICAL_FAULT_DIR)/electrical.log; \
+	grep -E "^limits: .*pins over a limit" $$log; \
+	if grep -q "pins still over a limit after 0 rounds" $$log; then echo "electrical: FAIL ($$log)"; exit 1; \
+	elif test -f $(ELECTRICAL_FAULT_DIR)/electrical.odb; then echo "electrical: PASS"; \
+	else echo "electrical: stopped without a verdict ($$log)"; exit 2; fi
+
+electrical-fault-run:
+	$(call run_layout,electrical,electrical,PNR_DIR=$(ELECTRICAL_FAULT_DIR) ELECTRICAL_ROUNDS=0,$(ELECTRICAL_FAULT_DIR))
+
+.PHONY: electrical-fault electrical-fault-run
+
 # simulation
 BENCH_PLUSARGS = $(TEST_DIR)/plusargs.txt
 
@@ -354,7 +372,8 @@ checks: check-scan check-reset-x check-targets check-floorplan
 # each check, given its bad input, must reach its own verdict of failure; a crash before it does not count
 CHECK_FAULTS = check-scan-fault:check-scan check-reset-x-fault:check-reset-x check-targets-fault:check-targets check-floorplan-fault:check-floorplan \
   eco-check-wires-fault:eco-check-wires check-layouts-fault:check-layouts check-layouts-grade-fault:check-layouts check-layouts-lp-fault:check-layouts \
-  grade-check-scan-spare-fault:check-scan lp-check-scan-spare-fault:check-scan lp-check-gate-fault:gate-assertion
+  grade-check-scan-spare-fault:check-scan lp-check-scan-spare-fault:check-scan lp-check-gate-fault:gate-assertion \
+  lp-check-electrical-fault:electrical
 
 check-faults:
 	@mkdir -p $(CHECKS_DIR)

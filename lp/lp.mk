@@ -76,6 +76,11 @@ lp-checks: lp-source
 lp-check-scan-spare-fault: lp-source
 	$(LP_MAKE) check-scan-spare-fault
 
+# the electrical stage on a copy of the level's routed database with no repair allowed: must stop on the
+# pins over a limit
+lp-check-electrical-fault: lp-source
+	$(LP_MAKE) electrical-fault
+
 lp-equiv: lp-source
 	$(LP_MAKE) equiv
 
@@ -129,5 +134,5 @@ ci-lp-source: lp-source
 ci-lp-layout: ci-grade-layout lp
 	$(LP_MAKE) CI_LAYOUT_CHECKS=$(CI_LP_LAYOUT_CHECKS) ci-layout
 
-.PHONY: lp-source lp-synth lp-place lp-cts lp-route lp lp-picture lp-test lp-check-gate-fault lp-checks lp-check-scan-spare-fault
+.PHONY: lp-source lp-synth lp-place lp-cts lp-route lp lp-picture lp-test lp-check-gate-fault lp-checks lp-check-scan-spare-fault lp-check-electrical-fault
 .PHONY: lp-equiv lp-views lp-early lp-signoff lp-figures ci-lp-source ci-lp-layout
