@@ -209,7 +209,7 @@ Every register clears synchronously, so both clocks must run while their resets 
 Scan
 ----
 
-Fifteen chains cover the ``clk`` domain and one covers the ``pclk`` domain. Chains never mix clocks, and synchronizer flip-flops are left out of them. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement.
+Fifteen chains cover the ``clk`` domain and one covers the ``pclk`` domain. Chains never mix clocks, and synchronizer flip-flops are left out of them. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement. Both modes hold ``scan_en`` by case analysis, so the timer gives its buffer tree no transition. The enable does switch, at each end of a shift, so the flow's electrical stage times it as a signal on the extracted routed wires and repairs its slews to the limits like any net's.
 
 Floorplan
 ---------
@@ -387,34 +387,9 @@ Power
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off reads power at TT on the bench's whole workload run, on the final netlist with its parasitics, and adds the specification's figure of 3 mW for each 256x64 macro and 2 mW for each 256x32 macro to the macros' Liberty power. The fakeram Liberty charges 1.345 pJ on each edge of a macro's clock pin, enabled or not, and 0.129 mW of leakage. The workload is mostly the APB bring-up (table writes to every copy, and one clear of 256 cycles that enables every macro), so a macro's chip enable is high in about 1.3% of the cycles. In the ECO database, whose macros see every clock edge, 121.4 mW of its 227.2 mW are clock-pin energy.
+Sign-off reads power at TT on the bench's whole workload run, on the final netlist with its parasitics, and adds the specification's figure of 3 mW for each 256x64 macro and 2 mW for each 256x32 macro to the macros' Liberty power. The fakeram Liberty charges 1.345 pJ on each edge of a macro's clock pin, enabled or not, and 0.129 mW of leakage. The workload is mostly the APB bring-up (table writes to every copy, and one clear of 256 cycles that enables every macro), so a macro's chip enable is high in about 1.3% of the cycles. In the ECO database every macro sees every clock edge, and its macros' clock pins draw more than half of its power. Behind the gates a macro's clock has one pulse in each cycle in which its chip enable is high and none in the others, so the clock-pin energy falls to about the chip-enable duty's share, and the 32 macro clock nets behind the gates switch only while the gates are open.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part (mW, TT, whole workload run)
-     - ``niter_pfx_eco`` (release 1.0.1)
-     - ``niter_pfx_lp``
-   * - standard cells apart from the clock tree
-     - 8.4
-     - 8.5
-   * - clock tree buffers and clock gates
-     - 5.2
-     - 4.0
-   * - macro clock pins
-     - 121.4
-     - 1.5
-   * - macro leakage
-     - 4.1
-     - 4.1
-   * - specification's figures
-     - 88.0
-     - 88.0
-   * - total (sign-off)
-     - 227.2
-     - 106.2
-
-The split comes from ``scripts/power_split.py`` on sign-off's instance table and activity (run record "Low-power part", which also gives each macro's power and chip-enable duty). The gated macros' clock pins draw 1.5 mW, against the estimate of 1.6 mW from the workload's chip-enable duty, and the total of 106.2 mW is close to the estimate of about 107 mW. Each macro's clock has one pulse in each cycle in which its chip enable is high and none in the others. The clock tree and gates draw 1.2 mW less than the released tree, because the 32 macro clock nets behind the gates switch only while the gates are open.
+``make eco-power-split`` and ``make lp-power-split`` split each level's sign-off power into standard cells, clock tree and gates, macro clock pins, macro leakage and the specification's figures (``scripts/power_split.py`` on sign-off's instance table and activity). The README gives the total of the layout that stands, and the run record "Electrical stage" gives its split beside the ECO database's.
 
 Clock gates
 ~~~~~~~~~~~
@@ -425,104 +400,33 @@ The gate must be open in every cycle in which its macro's chip enable is high. T
 
 Each lane has eight such registers (``function_gate``, ``pasid_gate``, ``steering_gate``), 32 in all. Each loads exactly the next state of its macro's chip enable: the bank decode of R3's next state (the slot's extract in R2: valid, function ID bits 9:8, completion, PASID prefix present, TH and steering index bit 8), or the table engine's next access to that macro (a write or an APB read of its table and bank, or a clear, which opens every gate for its 256 cycles). The registers are reset with the other control registers, so after a reset every gate is closed and every chip enable low. An assertion in each lane fails when a chip enable is high while its gate register is low. The simulator evaluates it in every bench run of ``make lp-test`` (all nine runs at RTL), and ``make lp-check-gate-fault`` shows it firing in the register test on a copy of the RTL whose function gate registers have lost their input (tests/cases/gate_enable_cut.patch). Sign-off's bench builds its simulator without assertions, so its runs do not evaluate it.
 
-The decode of R3's next state fits the cycle before, so no wider condition was needed. The deciding path runs from ``u_parse.r1_data`` through the header extract and the steering bank decode into ``steering_gate`` and keeps +55.0 ps at SS. The register's output then has the whole cycle to reach the gate, less the gate's earlier clock, and keeps +254.6 ps at SS (table below).
+The decode of R3's next state fits the cycle before, so no wider condition was needed. The deciding path runs from ``u_parse.r1_data`` through the header extract and the steering bank decode into ``steering_gate``. The register's output then has the whole cycle to reach the gate, less the gate's earlier clock. The run record "Electrical stage" gives the slack of both paths at each corner for the layout that stands.
 
 An edge that the gate removes changes no output. The fakeram model holds its last read data when it sees no edge, where an edge with the enable low would have made it unknown, and the lane passes read data only from a macro that was enabled in the cycle before (R4's read flags mask every other macro), so neither the held data nor the unknown data ever reaches R5 or the table engine. The gate is open at every edge at which a chip enable is high, so every access gets its edge. The function at the ports, the interface, the latency and the registers are unchanged, and the 32 enable registers are the only new state. Equivalence of the routed netlist is proved against the level's own RTL, and the locked bench checks the function at RTL and on the netlists.
 
 Synthesis, floorplan and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis uses the frozen script and settings at 709 ps: 60,494 cells (19,503 flip-flops) and 10,295 um2 of cells by the project's count, for a starting utilization of 56.11%. Outline, macro rows, pins and fences are the released ones. R6 is repaired against the 21 ps uncertainty alone and the project's check holds it at 0 ps, as at the speed grade, because the reason-9 term is part of the level's logic. The clock tree uses the frozen level's low-threshold buffers, which leak less than the speed grade's super-low ones and meet 709 ps. Placement timing at SS with ideal clocks is +25.2 ps before the tree (the flow's placement report), and the routed layout left no router marker, so no ECO stage for last violations was needed.
+Synthesis uses the frozen script and settings at 709 ps: 60,282 cells, 19,503 of them flip-flops (synthesis report). Outline, macro rows, pins and fences are the released ones. R6 is repaired against the 21 ps uncertainty alone and the project's check holds it at 0 ps, as at the speed grade, because the reason-9 term is part of the level's logic. The clock tree uses the frozen level's low-threshold buffers, which leak less than the speed grade's super-low ones and meet 709 ps. Routing, the electrical stage and the M1 repair are the frozen level's stages.
 
 The level has the speed grade's spare cells: 22 groups, 18 on a grid of six columns and three rows over the band between the macro rows and four in the quarters of the edit network, each with two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two inverters, a BUFx2, two scan flip-flops and a tie cell. The 286 cells (220 gates, 22 ties, 44 flip-flops) take 38.5 um2, 0.3% of the cell area. The gates are dont_touch, the flip-flops hang on the ungated tree with their scan inputs tied low, and the scan check counts them apart from the chains. The four lane groups beside the PASID macros stay as in the frozen level.
 
 Clock tree
 ~~~~~~~~~~
 
-The gate's clock pin is a sink of the register tree, as the macro buffer's input is at the released levels, and the tree builder balances it with the gate's delay, the BUFx12 after it and the channel wire. At SS the macros' clock pins arrive 12.8 ps after the registers' mean arrival (gate clock pins 242.8 ps, registers 290.4 ps, macro pins 303.2 ps, early arrival, ``scripts/timing_figures.tcl`` on sign-off's database), so the read cycle loses that much against a tree that clocks the macros with the registers. The read cycle keeps +32.9 ps at SS, against +46.5 ps in the released frozen layout.
+The gate's clock pin is a sink of the register tree, as the macro buffer's input is at the released levels, and the tree builder balances it with the gate's delay, the BUFx12 after it and the channel wire. It balances that path below the sink only in part, so the macros' clock pins arrive some picoseconds after the registers' mean arrival, and the read cycle loses that much against a tree that clocks the macros with the registers. ``make lp-figures`` reads both from sign-off's database and parasitics at each corner (``scripts/timing_figures.tcl``), and the README gives them for the layout that stands.
 
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
 
-The level's whole sign-off passed with every check (run record "Low-power part"). Setup and hold are sign-off's, R6 is the project's check, and the other rows come from ``scripts/timing_figures.tcl`` on sign-off's database and parasitics of each corner (``make lp-figures``). The read cycle rests on the macros' typical-only timing, derated by 10%, so its rows are estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - TT
-     - FF
-   * - setup, functional mode
-     - +14.0 ps
-     - +140.0 ps
-     - +193.3 ps
-   * - hold, both modes
-     - +20.7 ps
-     - +12.3 ps
-     - +5.2 ps
-   * - gate register input, setup
-     - +55.0 ps
-     - +244.2 ps
-     - +346.5 ps
-   * - gate enable (register to gate), setup
-     - +254.6 ps
-     - +398.4 ps
-     - +479.0 ps
-   * - R6 setup (project check at SS, margin 0 ps)
-     - +132.4 ps
-     - +297.8 ps
-     - +383.6 ps
-   * - read cycle: macro output, tag compare and bank select into R5
-     - +32.9 ps
-     - +149.2 ps
-     - +208.8 ps
-   * - read cycle: macro output into the table engine's read register
-     - +32.3 ps
-     - +140.0 ps
-     - +193.3 ps
-   * - core clock insertion delay (mean at the registers)
-     - 311.7 ps
-     - 225.6 ps
-     - 178.2 ps
-   * - macro clock pins after the registers (mean, early arrival)
-     - 12.8 ps
-     - 12.4 ps
-     - 12.0 ps
-
-The worst SS path runs from R6 to R7 (``u_beat6.live[1]`` to ``u_inplace.packed7[14]``). The gate paths hold at least +57.1 ps of hold at FF. The port registers lie within 7.6 ps of the mean clock arrival, against 35.45 ps allowed. Scan shift setup at 10 ns keeps +393.5 ps. The SLVT share is 9.23% of the final cells (project check). The static IR drop at the workload is 0.47% on VDD and 0.51% on VSS.
+The level's figures at sign-off come from its whole sign-off run and from ``make lp-figures`` on sign-off's database and parasitics of each corner: setup and hold of both modes, the setup of the gate registers' inputs and of the gate enables from register to gate, R6 (the project's check, margin 0 ps), the two read cycles from the macro outputs into R5 and into the table engine's read register, the core clock's insertion delay, and the macros' clock pins against the registers' mean arrival. The read cycle rests on the macros' typical-only timing, derated by 10%, so its figures are estimates. The README's targets give the sign-off figures of the layout that stands, and the run record "Electrical stage" gives the rest.
 
 Peak power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top needs the block's peak power at line rate for its thermal budget and reads its share of the 3% IR budget there, never at the workload's power, which with the gates is half the peak. ``make lp-power-peak`` estimates the peak in two phases on the level's final netlist, each simulated four-state without cell delays and read with the TT Liberty and the layout's parasitics, and takes the higher. The first is the workload's phase of minimum-size TLPs (389 cycles from 20,740.9 ns to 21,016.7 ns), which enables about 4.6 macros a cycle, so its macros are taken at half of them clocked in every cycle. The second is a directed run of its own (tests/cases/pasid_tph_peak_tb.sv). It programs the tables over APB and then sends 400 beats back to back, each of four 4-DW memory reads with a PASID prefix and TH set, whose function, PASID and steering lookups all hit, and checks every output TLP against the model. Its window, from the first output beat to the last input beat, holds 389 cycles with a beat in each, and its macros are taken as simulated. Both phases carry a beat in every cycle, as the block receives a queue that the transaction layer sends with credits in hand. At the link's rate these requests fill about 47% of the cycles.
+The top needs the block's peak power at line rate for its thermal budget and reads its share of the 3% IR budget there, never at the workload's power, which with the gates is about half the peak. ``make lp-power-peak`` estimates the peak in two phases on the level's final netlist, each simulated four-state without cell delays and read with the TT Liberty and the layout's parasitics, and takes the higher. The first is the workload's phase of minimum-size TLPs (389 cycles from 20,740.9 ns to 21,016.7 ns), which enables about 4.6 macros a cycle, so its macros are taken at half of them clocked in every cycle. The second is a directed run of its own (tests/cases/pasid_tph_peak_tb.sv). It programs the tables over APB and then sends 400 beats back to back, each of four 4-DW memory reads with a PASID prefix and TH set, whose function, PASID and steering lookups all hit, and checks every output TLP against the model. Its window, from the first output beat to the last input beat, holds 389 cycles with a beat in each, and its macros are taken as simulated. Both phases carry a beat in every cycle, as the block receives a queue that the transaction layer sends with credits in hand. At the link's rate these requests fill about 47% of the cycles.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part (mW, TT)
-     - Minimum-size TLPs
-     - Requests with a PASID prefix and TPH
-   * - standard cells
-     - 46.3 (10.3 in the clock tree and gates)
-     - 47.2 (11.1)
-   * - macros' clock and other pins
-     - 60.7, half the macros in every cycle
-     - 61.2, 16 macros a cycle as simulated
-   * - macro leakage
-     - 4.1
-     - 4.1
-   * - specification's figures
-     - 88.0
-     - 88.0
-   * - total
-     - 199.1
-     - 200.5
-   * - static IR drop, VDD / VSS
-     - 0.86% / 0.95%
-     - 1.27% / 2.06%
-
-The requests enable exactly 16 macros in every cycle: both PASID ways and steering bank 0 of each lane in every cycle, and each function bank in about a quarter of the cycles. Steering bank 1 stays idle, because a request of four DWs has no room for a TPH prefix with the extended steering tag. The peak is therefore 200.5 mW. The project's grid analysis (``scripts/peak_ir.tcl``) gives sign-off's own drops at the workload's power (0.47% on VDD and 0.51% on VSS). At the peak it gives 1.27% on VDD and 2.06% on VSS, which leaves the top 1.73% and 0.94% of the 0.7 V supply. The worst VSS drop lies in the short rows of the south pin gap, whose rails reach the grid through one via stack each, because the M8 straps stop at the gap. The clock gates of the PASID macros of lanes 2 and 3 and the buffers after them sit there and switch in every cycle of the burst, while in the minimum-size phase they are nearly idle. These figures are estimates, because the macros' power rests on the fakeram Liberty and the specification's figures, and glitch power is left out.
+The requests enable exactly 16 macros in every cycle: both PASID ways and steering bank 0 of each lane in every cycle, and each function bank in about a quarter of the cycles. Steering bank 1 stays idle, because a request of four DWs has no room for a TPH prefix with the extended steering tag. The project's grid analysis (``scripts/peak_ir.tcl``) then gives the static drop on VDD and VSS at the workload's power and at the peak. The worst VSS drop lies in the short rows of the south pin gap, whose rails reach the grid through one via stack each, because the M8 straps stop at the gap; the clock gates of the PASID macros of lanes 2 and 3 and the buffers after them sit there and switch in every cycle of the burst, while in the minimum-size phase they are nearly idle. The README gives the peak and its drop for the layout that stands, and the run record "Electrical stage" gives both phases. These figures are estimates, because the macros' power rests on the fakeram Liberty and the specification's figures, and glitch power is left out.
 
 Metal revision A1
 -----------------
