@@ -73,7 +73,7 @@ Clocks and resets
 Clock insertion delay
 ---------------------
 
-The block's core clock tree reaches its registers 272 ps after the ``clk`` pin at SS, 198 ps at TT and 158 ps at FF (mean arrival at the registers, sign-off figures of the ECO database, run record "RTL repairs"). ``pclk`` reaches its registers after 111, 81 and 64 ps. Port budgets count from the mean arrival at the port registers, which lie within 5.8 ps of it, so the top balances the transaction layer's and the crossbar port's registers to these figures. The timing models carry the same delays as clock tree path delays. The plan's clocking section says what sets the depth of the tree.
+The block's core clock tree reaches its registers 272 ps after the ``clk`` pin at SS, 198 ps at TT and 158 ps at FF (mean arrival at the registers, sign-off figures of the ECO database, run record "Electrical stage"). ``pclk`` reaches its registers after 111, 81 and 64 ps. Port budgets count from the mean arrival at the port registers, which lie within 5.8 ps of it, so the top balances the transaction layer's and the crossbar port's registers to these figures. The timing models carry the same delays as clock tree path delays. The plan's clocking section says what sets the depth of the tree.
 
 Speed grade
 -----------
@@ -146,7 +146,7 @@ Low-power part
      - as listed below
      - unchanged
 
-The low-power part draws half the ECO database's power at the workload, which is mostly the APB bring-up, but its macros' clocks run again at line rate. Its peak lies in a burst of four-DW requests with a PASID prefix and TPH, four to a beat and a beat in every cycle, which enables half the macros. The project's analysis simulates that burst and the workload's phase of minimum-size TLPs on the final netlist and takes the higher, 200.6 mW in the burst against 199.1 mW, which the top's thermal budget takes. At that power the project's grid analysis, which gives sign-off's drops at the workload's power, reads 1.27% on VDD and 2.43% on VSS, so the top keeps 1.73% and 0.57% of the 0.7 V supply, read at the peak and never at the workload's 0.48% and 0.51%. The worst VSS drop lies in the short rows of the south pin gap, whose rails reach the grid through one via stack each, at the clock gate of lane 2's PASID macro, which switches in every cycle of the burst. With these figures the low-power part, not the ECO database, sets the top's VSS share. The ECO database clocks every macro at the workload too, and at line rate it draws 260.4 mW in the phase of minimum-size TLPs (46.9 mW of cells) and 262.1 mW in the burst of requests, while its worst drop stays at 1.27% and 1.39% at the same macros, so its share above holds at line rate. These figures are the project's estimates on the repaired layouts (run record "RTL repairs"), resting on the fakeram Liberty and the specification's macro figures. The insertion delay is 15 ps deeper than the 1.41 GHz part's at SS, and the gated macros need nothing from the top.
+The low-power part draws half the ECO database's power at the workload, which is mostly the APB bring-up, but its macros' clocks run again at line rate. Its peak lies in a burst of four-DW requests with a PASID prefix and TPH, four to a beat and a beat in every cycle, which enables half the macros. The project's analysis simulates that burst and the workload's phase of minimum-size TLPs on the final netlist and takes the higher, 200.6 mW in the burst against 199.1 mW, which the top's thermal budget takes. At that power the project's grid analysis, which gives sign-off's drops at the workload's power, reads 1.27% on VDD and 2.43% on VSS, so the top keeps 1.73% and 0.57% of the 0.7 V supply, read at the peak and never at the workload's 0.48% and 0.51%. The worst VSS drop lies in the short rows of the south pin gap, whose rails reach the grid through one via stack each, at the clock gate of lane 2's PASID macro, which switches in every cycle of the burst. With these figures the low-power part, not the ECO database, sets the top's VSS share. The ECO database clocks every macro at the workload too, and at line rate it draws 260.4 mW in the phase of minimum-size TLPs (46.9 mW of cells) and 262.1 mW in the burst of requests, while its worst drop stays at 1.27% and 1.39% at the same macros, so its share above holds at line rate. These figures are the project's estimates on the layouts that stand (run record "Electrical stage"), resting on the fakeram Liberty and the specification's macro figures. The insertion delay is 15 ps deeper than the 1.41 GHz part's at SS, and the gated macros need nothing from the top.
 
 Metal revision A1
 -----------------
@@ -187,7 +187,7 @@ Pins and layers
      - ``apb_*``, ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_*``, in the gap of the south macro row
      - M5 and M7
 
-Signals use M2 to M7, and M1 only inside the cells. M8 and M9 carry the block's power straps, and the VDD and VSS pins of the abstract are the M9 straps (53 and 51 shapes), which the top's grid joins from above. The static IR drop limit of 3% per rail is shared between the levels, because their drops add. With ideal supplies on its M9 pins the block drops 1.27% on VDD and 1.39% on VSS (sign-off run of the ECO database, run record "RTL repairs"), which leaves 1.73% and 1.61% of the 0.7 V supply to the top's grid and bumps.
+Signals use M2 to M7, and M1 only inside the cells. M8 and M9 carry the block's power straps, and the VDD and VSS pins of the abstract are the M9 straps (53 and 51 shapes), which the top's grid joins from above. The static IR drop limit of 3% per rail is shared between the levels, because their drops add. With ideal supplies on its M9 pins the block drops 1.27% on VDD and 1.39% on VSS (sign-off run of the ECO database, run record "Electrical stage"), which leaves 1.73% and 1.61% of the 0.7 V supply to the top's grid and bumps.
 
 The drop is read at 227.6 mW. The standard cells draw 14.0 mW at the workload. The 32 SRAM macros are counted at 213.6 mW, which is their fakeram Liberty power at the workload (125.6 mW, 94.2 mW for the 24 of 256x64 and 31.4 mW for the 8 of 256x32) plus the specification's IR figures of 3 mW for each 256x64 and 2 mW for each 256x32 (88 mW), which sign-off adds to each instance. The specification's figures alone, with the same cells, give 102.0 mW. A static drop grows with the current, so the block's figure counts the macros more heavily than the specification asks, and the 1.73% and 1.61% are the least that the top may take. A top that budgets the block at the specification's macro figures should still keep this share until a real macro's power is known, because the fakeram Liberty is not a real macro's view.
 
