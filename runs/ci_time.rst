@@ -61,3 +61,7 @@ The sdc, constrained and exceptions checks share one audit of every path in both
      - ``5182e7d``
      - 88 min 58 s
      - pass: the frozen and patched source checks, the directed bench tops, the four levels' flows to GDS with their early, floorplan, target and equivalence checks and layout runs, the ECO's frozen comparison; routed DEF files of all four levels as in their recorded sign-off runs (signoff/layouts.md5). An earlier clean run of ``a2d951e`` failed in 23 minutes on the low-power part's gate assertion in sign-off's resets run (run record "RTL repairs")
+   * - clean checkout, four levels with the electrical stage, empty HOME (``.ci/run``), beside the end of the low-power part's whole sign-off, its power analysis and its timing figures; an earlier start beside that sign-off's heaviest checks was stopped by the machine running out of memory, and its time is not counted
+     - ``45a1b55``
+     - 103 min 7 s
+     - pass: the same parts; routed DEF files of all four levels as in signoff/layouts.md5
