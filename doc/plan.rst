@@ -387,7 +387,7 @@ Power
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off reads power at TT on the bench's whole workload run, on the final netlist with its parasitics, and adds the specification's figure of 3 mW for each 256x64 macro and 2 mW for each 256x32 macro to the macros' Liberty power. The fakeram Liberty charges 1.345 pJ on each edge of a macro's clock pin, enabled or not, and 0.129 mW of leakage. The workload is mostly the APB bring-up (table writes to every copy, and one clear of 256 cycles that enables every macro), so a macro's chip enable is high in about 1.3% of the cycles. In the ECO database every macro sees every clock edge, and its macros' clock pins draw more than half of its power. Behind the gates a macro's clock has one pulse in each cycle in which its chip enable is high and none in the others, so the clock-pin energy falls to about the chip-enable duty's share, and the 32 macro clock nets behind the gates switch only while the gates are open.
+Sign-off reads power at TT on the bench's whole workload run, on the final netlist with its parasitics, and adds the specification's figure of 3 mW for each 256x64 macro and 2 mW for each 256x32 macro to the macros' Liberty power. The fakeram Liberty charges 1.345 pJ on each edge of a macro's clock pin, enabled or not, and 0.129 mW of leakage. The workload is mostly the APB bring-up (table writes to every copy, and one clear of 256 cycles that enables every macro), so a macro's chip enable is high in about 1.4% of the cycles. In the ECO database every macro sees every clock edge, and its macros' clock pins draw more than half of its power. Behind the gates a macro's clock has one pulse in each cycle in which its chip enable is high and none in the others, so the clock-pin energy falls to about the chip-enable duty's share, and the 32 macro clock nets behind the gates switch only while the gates are open.
 
 ``make eco-power-split`` and ``make lp-power-split`` split each level's sign-off power into standard cells, clock tree and gates, macro clock pins, macro leakage and the specification's figures (``scripts/power_split.py`` on sign-off's instance table and activity). The README gives the total of the layout that stands, and the run record "Electrical stage" gives its split beside the ECO database's.
 
