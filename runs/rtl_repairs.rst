@@ -172,7 +172,7 @@ The low-power part misses the slew limit of 320 ps at SS, in both modes, at nine
 
     fail slew/func/SS: 9 pins over; worst remap19397/B 0.3499 ns (at most 0.32), _064104_/B 0.3493 ns (at most 0.32)
 
-Eight of them are the OA21x2 loads of one INVx1 (``rebuffer7609``, net ``net7609``), spread over 87 um of the edit network, and the ninth is that inverter's output. The route stage repairs slews on global-route parasitics before the detailed route, whose wire of this net came out longer than the estimate. The row joined signoff/pending only after the run had read the list, which is why the run says FAIL and not OPEN. A scripted stage on the routed database that resizes or buffers such a driver from the extracted slews would mend it; it was not tried in this run.
+Eight of them are the OA21x2 loads of one INVx1 (``rebuffer7609``, net ``net7609``), spread over 87 um of the edit network, and the ninth is that inverter's output. The row joined signoff/pending only after the run had read the list, which is why the run says FAIL and not OPEN. The inverter is a leaf of the scan enable's buffer tree, which both of the flow's modes hold constant, so no repair of the flow saw its slew; run record "Electrical stage" gives the cause and the stage that mends it.
 
 The layouts differ from those of release 1.2 in every placed cell, so no figure of the earlier run records carries over to them. Against release 1.2 the frozen design keeps 7.6 ps less setup at SS (+15.0 against +22.6 ps), and its core clock tree is 41 ps shallower at SS (272 against 313 ps). The mutant draw changed with the reset synchronizer's text, and at every level one of its 30 mutants survives: R4's valid register without its reset (``rtl/pfx_beat_register.sv`` line 20, the condition stuck at 0). R3's valid clears in the reset's first cycle and feeds R4 zeros from then on, and the core reset lasts far longer than two cycles whenever ``rst_n`` keeps its 40 ns minimum, so no legal input shows it. A reset of one cycle would, but the interface does not allow it. The control draw catches 20 of 20.
 

@@ -449,7 +449,31 @@ Each row is one run of the full-size design, or of its sources only where the st
      - 0
      - 0
      - 13,130
+   * - electrical_stage, frozen design laid out again with the electrical stage, whole sign-off with ``--record``
+     - signoff, SIGNOFF OPEN (latency goal as signoff/pending lists)
+     - +15.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 12,849
+   * - electrical_stage, ECO stage on that database, whole sign-off with ``--record``
+     - signoff, SIGNOFF OPEN (latency goal as signoff/pending lists)
+     - +14.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 12,900
+   * - electrical_stage, low-power part laid out again with the electrical stage, whole sign-off with ``--record``
+     - signoff, SIGNOFF OPEN (latency goal as signoff/pending lists)
+     - +8.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 13,130
 
 The rows whose slack comes from the flow's last report rather than from sign-off were checked against the stage logs of their own runs. In that report each scene lists the hold slack of every clock group ahead of the setup slack, so the first ``clk`` line under ``scene func_slow`` or ``scene func_fast`` is hold and the second is setup. Of these rows, only layout C of the speed grade still has its logs. The summary of its repair stage, the last stage that reports, gives +7.9 ps of setup for ``clk`` at SS, which the worst setup path printed after it confirms, a TNS of 0 ns and +6.7 ps of hold for ``clk`` at FF (``pclk`` +8.3 ps). Its setup and TNS stand, and its hold, which the row gave as not timed, now reads +6.7 ps. The logs of layout_1, of the seed 1 route in the R6 margin run and of the seed 0, 1 and 3 routes in route_seeds no longer exist, so those figures could not be checked and stand as first recorded. No row that could be checked had its setup and hold figures exchanged. The route_seeds row gives +14.8 ps and +7.8 ps for every seed, which are exactly the reading of the released seed's routed layout on extracted wires (not global-route parasitics, as the row's record says), so they may not be each trial's own figures. Its hold figure is that of ``clk`` alone, while ``pclk`` at FF read +6.8 ps in the released layout.
 
-runs/signoff.csv holds the figures of the four levels from their whole sign-off runs with ``--record`` after the RTL repairs (rtl_repairs), which later runs are held to. The metal revision's rows stay in the file at commit ``5dcb940``, where its stage runs.
+runs/signoff.csv holds the figures of the four levels from their whole sign-off runs with ``--record`` on the layouts that stand (electrical_stage for the frozen design, the ECO database and the low-power part, rtl_repairs for the speed grade), which later runs are held to. The metal revision's rows stay in the file at commit ``5dcb940``, where its stage runs.
