@@ -42,45 +42,9 @@ Each domain has a reset synchronizer of two flip-flops. The core's (``pfx_clocke
 Clock tree depth
 ~~~~~~~~~~~~~~~~
 
-The core clock reaches the registers 229 ps after the ``clk`` port at TT and 314 ps at SS (mean arrivals, spread 17 ps). A register sits seven to nine cells below the port. The tree holds 268 BUFx12, 1,383 BUFx8 and 27 BUFx4 in LVT, and 31 clock gates. The table gives rising-edge arrivals without derate, averaged over the 19,330 register paths (layout and parasitics of the fourth whole sign-off run, TT and SS).
+The tree builder clocks the registers through the flow's buffer list, BUFx12, BUFx8 and BUFx4 in LVT with a BUFx12 at the root (the speed grade takes the SLVT cells of the same sizes), with the clock wires estimated on M5 and leaves of at most 20 sinks. Before the tree is built, each macro's clock pin gets a buffer at the mouth of its pin channel, so that the builder balances the macro against the registers with the channel wire behind it. A macro whose clock has a gate of its own, at the low-power part, gets no buffer, and its gate takes the mouth. The clock gates give the tree its levels: each gated clock net gets a tree of its own below its gate, and the ungated registers and the macros are balanced to the gated registers' arrival.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-     - Fanout
-     - TT (ps)
-     - SS (ps)
-   * - port driver and 90 um to the root
-     - none
-     - 1
-     - 21
-     - 31
-   * - root buffer
-     - 1
-     - 2
-     - 30
-     - 43
-   * - levels 2 and 3
-     - 11
-     - 2 to 7
-     - 61
-     - 83
-   * - levels 4 to 6 (gates, gated roots, branches)
-     - 232
-     - 1.5 to 5.7
-     - 81
-     - 109
-   * - levels 7 to 9 and leaf nets
-     - 1,465
-     - 13 to 15
-     - 40
-     - 53
-
-Cell delay sets the depth. Buffers and gates take 80% of the TT figure, at 25 to 30 ps a level, and the tree's wires 11%. The farthest register lies 246 um from the root, which two M5 stages cover. The levels come from the clock gates. 16,089 registers sit behind 31 gates of 72 to 672 flip-flops, and each gated net gets its own tree with a root buffer, a branch level and leaves of at most 20. A gated register is therefore three or four buffers below its gate, and the sixteen egress gates sit at level 4. Ungated registers and macros are balanced to that arrival. The macros do not set the depth. Their branches leave the tree at level 5 or 6, and the mouth buffer, a second buffer on each mouth net and 42 um of channel wire take 56 ps at TT.
-
-SLVT clock buffers would save about 24 ps at TT and 35 ps at SS, and raise the SLVT share by 2.3 points. Leaves of 40 sinks (BUFx12 or BUFx16f) keep a 36 ps slew at SS, under the tree's 50 ps sink limit, and let a gated root drive its 15 leaves directly, which removes one level. Gates cloned to the leaves (about 450) leave four levels: a root, an M7 trunk and a branch level of fanout 8, and the leaf. That is estimated at 145 ps at TT and 200 ps at SS in LVT, and each enable then fans out to 15 to 37 gates. Because port budgets count from the mean arrival, the block gains setup only through the derate, which costs 18 ps on the worst SS path now and would cost about 12 ps. Hold pessimism falls by as much, but coarser levels make balancing harder. Clock power (5.2 mW at TT) barely changes, because register pins and wire carry about 90% of the clock load.
+The integration notes give the insertion delay of each level's layout that stands. The depth by part, what set it, and the estimates for a shallower tree (SLVT buffers, leaves of 40 sinks, gates cloned to the leaves) were measured on the layout of the fourth whole sign-off run (run record "Fourth whole sign-off run: repair stage", section "Clock tree depth"). The speed grade's section gives what was built of them.
 
 Pipeline
 --------
@@ -214,7 +178,7 @@ Fifteen chains cover the ``clk`` domain and one covers the ``pclk`` domain. Chai
 Floorplan
 ---------
 
-The outline is a rectangle 1.4 times as wide, west to east, as tall. Its area follows from a starting utilization of 56%, counted as synthesized cell area plus macro area over core area. The 32 macros take 24 x 702.2 + 8 x 351.1 = 19,661 um2. At RTL freeze the netlist had 10,234 um2 of cells, so the core is (10,234 + 19,663) / 0.56 = 53,388 um2 at 56%. With a core margin of 2.16 um and whole rows and sites, that gives a core of 274.266 x 194.670 um and a die of 278.586 x 198.990 um (55,436 um2, aspect 1.40, 55.99% measured). This outline is frozen: the flow takes it as a fixed die size, and the floorplan check holds the layout to it exactly.
+The outline is a rectangle 1.4 times as wide, west to east, as tall. Its area follows from a starting utilization of 56%, counted as synthesized cell area plus macro area over core area. The 32 macros take 24 x 702.24 + 8 x 351.12 = 19,663 um2. At RTL freeze the netlist had 10,234 um2 of cells, so the core is (10,234 + 19,663) / 0.56 = 53,388 um2 at 56%. With a core margin of 2.16 um and whole rows and sites, that gives a core of 274.266 x 194.670 um and a die of 278.586 x 198.990 um (55,436 um2, aspect 1.40). The README gives each level's measured starting utilization. This outline is frozen: the flow takes it as a fixed die size, and the floorplan check holds the layout to it exactly.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +216,7 @@ In each lane, R5 takes the privileged and execute permission bits of both PASID 
 
 as the last block condition, after reason 8. ``pasid_request5`` (a request with a PASID prefix) masks the term, because the permission registers hold unknown data when the PASID ways were not read. Reason 9 is given only when no earlier condition holds, so the way used has hit and has the function's partition.
 
-The term starts at the new R5 registers and is ready about 250 ps into the cycle, well before the critical R6 inputs. What uses the 71 ps that R6 keeps is the extra input into the existing block, reason and local-prefix action logic, which can add one gate level there. The changed R6 registers of each slot are the block flag, the reason, the idle and replace masks and the insertion, because an unblocked TLP's action depends on the block. The project's target check holds the frozen layout's R6 setup slack at 71 ps or more on every rebuild, and the flow repairs R6 against that margin. On the release layouts the frozen R6 kept 144.5 ps, and the ECO's resynthesized cones took 101.6 ps of it, more than the 71 ps kept, so 42.9 ps remain.
+The term starts at the new R5 registers and is ready about 250 ps into the cycle, well before the critical R6 inputs. What uses the 71 ps that R6 keeps is the extra input into the existing block, reason and local-prefix action logic, which can add one gate level there. The changed R6 registers of each slot are the block flag, the reason, the idle and replace masks and the insertion, because an unblocked TLP's action depends on the block. The project's target check holds the frozen layout's R6 setup slack at 71 ps or more on every rebuild, and the flow repairs R6 against that margin. The README gives the R6 slack of the frozen layout that stands and how much of it the ECO's resynthesized cones use.
 
 The register block gets the counter of reason 9, built like the others: a registered event count (3 bits) from the four decision registers, then the saturating 32-bit sum and the clear on write. Its read data joins the APB read multiplexer. The ECO adds 51 flip-flops: four in each lane, 32 for the count and three for the event count. Each loads every cycle, so each is clocked by the free-running core clock, never behind a clock gate.
 
@@ -263,27 +227,27 @@ Speed grade
 
 ``niter_pfx_1500`` is the ECO database's function with a core clock of 666 ps (1.5 GHz). It is laid out anew from synthesis in the released outline, with the released pins and pin order, the same latency in cycles, the port budgets in absolute time (280 ps west, 355 ps east, 4 ns APB), the same uncertainty and derates, and every other limit unchanged. Its sources are the ECO's patched copy. Its settings (grade/config.mk) override the frozen level's only where this section says, and its constraints differ from the 709 ps files only in the period and the bounds derived from it (the reset and clock-crossing maximum delays). The frozen and ECO levels rebuild byte for byte with the flow that builds it.
 
-The released ECO layout misses setup by 22.1 ps at 666 ps (run record "Speed grade"), because it was synthesized and repaired for 709 ps. Synthesis maps the logic for the period it is given, and the repairs after placement, the tree and routing aim at the clock in the constraints. The data path therefore gains most of the 43 ps from synthesis and repair at the new period, without an RTL change. The tree gains the rest through its shorter insertion delay. No path of the sign-off reports called for a register-for-register restructuring, so this level has no RTL patch of its own.
+Release 1.0.1's ECO layout missed setup by 22.1 ps at 666 ps (run record "Speed grade"), because it had been synthesized and repaired for 709 ps. Synthesis maps the logic for the period it is given, and the repairs after placement, the tree and routing aim at the clock in the constraints. The data path therefore takes most of the 43 ps from synthesis and repair at the new period, without an RTL change, and the tree the rest through a shorter insertion delay. No path of that layout's sign-off reports called for a register-for-register restructuring, so this level has no RTL patch of its own.
 
 Synthesis
 ~~~~~~~~~
 
-The synthesis script and settings are the frozen level's, with the 666 ps constraints. The netlist has 60,378 cells (19,471 flip-flops) and 10,268 um2 of cells by the project's count, against 10,282 um2 for the ECO's netlist at 709 ps, because the logic is restructured for the shorter cycle rather than sized up. The starting utilization is 56.06% by the project's check, within the specification's 56% and the check's window of one point. The worst estimated path at synthesis runs from ``u_inplace.excess7`` to ``u_offset.select8`` (R7 to R8).
+The synthesis script and settings are the frozen level's, with the 666 ps constraints. By the synthesis reports the netlist has slightly less cell area than the ECO's netlist at 709 ps, because the logic is restructured for the shorter cycle rather than sized up, and its worst estimated path runs from ``u_offset.residue_starts`` to ``u_offset.template_select8``, inside R8's placement logic. The README gives its cell count and its starting utilization, which the project's check holds within one point of the specification's 56%.
 
 Floorplan and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Outline, macro rows, pins and the fences of the table-access and east port registers are the released ones. At 666 ps the worst path through a port (+57.8 ps, ``rx_data`` to ``u_parse.r0_class``) and the worst from a macro (+59.3 ps) lie about 10 ps above the worst path, so nothing asks for the macros to move. Placement timing at SS with scan flip-flops, clock gates, 5% OCV and the uncertainty, with ideal clocks, is +9.5 ps before the tree (the flow's placement report). R6 is repaired against the 21 ps uncertainty alone, because the reason-9 term is part of this level's logic and R6 keeps no reserve. The project's check holds its margin at 0 ps for this level.
+Outline, macro rows, pins and the fences of the table-access and east port registers are the released ones. On release 1.1's layout of this level (run record "Speed grade") the worst path through a port (+57.8 ps, ``rx_data`` to ``u_parse.r0_class``) and the worst from a macro (+59.3 ps) lay about 10 ps above the worst path, so the macros keep their rows. R6 is repaired against the 21 ps uncertainty alone, because the reason-9 term is part of this level's logic and R6 keeps no reserve. The project's check holds its margin at 0 ps for this level.
 
 Clock tree
 ~~~~~~~~~~
 
-Port budgets count from the mean arrival at the port registers, so the depth of the tree costs setup only through the 5% derates on the launch and capture branches below their common point. The tree was chosen from the figures in the clocking section, each built and judged by its own report.
+Port budgets count from the mean arrival at the port registers, so the depth of the tree costs setup only through the 5% derates on the launch and capture branches below their common point. The tree was chosen on the layouts of run record "Speed grade", made for release 1.1, from the estimates made on the fourth whole sign-off run's layout (its run record, section "Clock tree depth"), each tree built and judged by its own report.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layout
+   * - Layout (run record "Speed grade")
      - Tree
      - Insertion at SS (flow)
      - Setup at SS (sign-off)
@@ -304,9 +268,9 @@ Port budgets count from the mean arrival at the port registers, so the depth of 
      - not run
      - not run
 
-SLVT buffers took about 58 ps off the flow's insertion estimate at SS, where the clocking section estimated 35 ps. Leaves of 40 lengthened the tree by about 30 ps against B, and the routed layout kept +7.9 ps in the flow against B's +45.7 ps, so leaves stay at 20. Gates cloned to the leaves were not built. The clocking section estimates that they would bring the derate cost of the worst path from 18 ps to about 12 ps, for about 450 more gates and a harder balance, and B keeps 48 ps of slack without them. The 1,471 SLVT clock buffers are 2.0 points of the SLVT share, which is 9.71% after placement and 16.31% in the final layout (project check), against 28% allowed.
+SLVT buffers took about 58 ps off the flow's insertion estimate at SS, where the estimate had been 35 ps. Leaves of 40 lengthened the tree by about 30 ps against B, and the routed layout kept +7.9 ps in the flow against B's +45.7 ps, so leaves stay at 20. Gates cloned to the leaves were not built. By the estimate they would have brought the derate cost of the worst path from 18 ps to about 12 ps, for about 450 more gates and a harder balance, and B kept 48.0 ps of slack without them. In layout B the 1,471 SLVT clock buffers made 2.0 points of the SLVT share. The README gives the share of the layout that stands, against 28% allowed.
 
-The table gives the spread between launch and capture on the worst 100 setup paths at SS (one path an endpoint): the launch clock's arrival at its register minus the capture clock's, with the SDC's derates and without them, read by ``scripts/timing_figures.tcl`` on sign-off's database and parasitics. Common-path pessimism removal gives part of it back in the slack (13 ps on the worst released path), which the spread leaves out.
+The table gives the spread between launch and capture on the worst 100 setup paths at SS (one path an endpoint): the launch clock's arrival at its register minus the capture clock's, with the SDC's derates and without them, read by ``scripts/timing_figures.tcl`` on sign-off's database and parasitics. Common-path pessimism removal gives part of it back in the slack (13 ps on release 1.0.1's worst path), which the spread leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +292,12 @@ The table gives the spread between launch and capture on the worst 100 setup pat
      - 9.5 / 19.3 ps
      - 25.3 ps
 
-The SLVT tree thus gives about 9 ps on these paths, 6.5 ps of derate and 2.8 ps of skew, in line with the review's estimate of about 14 ps on the worst path. A and B start from the same netlist, and B's setup slack is 39 ps higher, so about 30 ps of it lie in the data path of a different placement and repair rather than in the tree.
+The SLVT tree thus gave about 9 ps on these paths, 6.5 ps of derate and 2.8 ps of skew, in line with the review's estimate of about 14 ps on the worst path. A and B started from the same netlist, and B's setup slack was 39 ps higher, so about 30 ps of it lay in the data path of a different placement and repair rather than in the tree.
 
 Routing
 ~~~~~~~
 
-Routing and repair are the frozen level's stages. The router left no marker, the repair stage found no M1 wire across a pin bar, and the first whole sign-off found no violation, so no scripted ECO stage was needed for last violations.
+Routing, the electrical stage and the M1 repair are the frozen level's stages.
 
 Spare cells
 ~~~~~~~~~~~
@@ -343,41 +307,7 @@ A metal-only change must find spare cells near any register. Twenty-two groups a
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
 
-The level's whole sign-off passed with every check (run record "Speed grade"). The table gives its timing figures. Setup and hold are sign-off's, R6 at SS is the project's check, and the other rows come from ``scripts/timing_figures.tcl`` on sign-off's database and parasitics of each corner. The read cycle rows rest on the macros' typical-only timing, derated by 10%, so they are estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - TT
-     - FF
-   * - setup, functional mode
-     - +48.0 ps
-     - +147.8 ps
-     - +185.5 ps
-   * - hold, both modes
-     - +20.2 ps
-     - +12.7 ps
-     - +6.6 ps
-   * - R6 setup slack (project check, margin 0 ps)
-     - +77.5 ps
-     - +261.2 ps
-     - +346.7 ps
-   * - read cycle: macro output, tag compare and bank select into R5
-     - +61.4 ps
-     - +151.9 ps
-     - +193.4 ps
-   * - read cycle: macro output into the table engine's read register
-     - +59.3 ps
-     - +147.8 ps
-     - +187.8 ps
-   * - core clock insertion delay (mean at the registers)
-     - 254.6 ps
-     - 190.3 ps
-     - 156.1 ps
-
-The worst SS paths run from R7 to R8 (``u_inplace.deferred7`` to ``u_offset.template_select8``, +48.0 ps) and from R6 to R7 (``u_beat6.live[0]`` to ``u_inplace.packed7[14]``, +51.3 ps). The port registers lie within 8.5 ps of the mean clock arrival, against 33.3 ps allowed (5% of the period). Scan shift setup at 10 ns keeps +265.2 ps. The power at the workload rises to 236.0 mW at TT, because the macros' Liberty power scales with the clock (221.4 mW with the specification's 88 mW of IR figures) and the cells draw 14.6 mW. The static IR drop is 1.32% on VDD and 1.45% on VSS.
+The level's figures at sign-off come from its whole sign-off run and from ``make grade-figures`` on sign-off's database and parasitics of each corner (``scripts/timing_figures.tcl``): setup and hold of both modes and scan shift setup, R6 (the project's check, margin 0 ps), the two read cycles from the macro outputs into R5 and into the table engine's read register, the core clock's insertion delay, and the spread between launch and capture on the worst paths. The read cycle rests on the macros' typical-only timing, derated by 10%, so its figures are estimates. The README's targets give the sign-off figures of the layout that stands, and the run record "RTL repairs" gives the rest of its sign-off run. ``make grade-figures`` was not run on that layout, so its read cycle figures have not been taken. The power at the workload is higher than at 709 ps, because the macros' Liberty power scales with the clock.
 
 Power
 -----
@@ -396,7 +326,7 @@ Clock gates
 
 Each macro wrapper holds its own clock gate (``u_gate``, the clock-gate wrapper with an ICG cell, test enable on ``scan_en`` as at the other gates), so the 32 macros have 32 gates. While ``scan_en`` is high the gate is open and the wrapper holds the chip and write enables low, as before, so scan shift cannot write a table.
 
-The gate must be open in every cycle in which its macro's chip enable is high. The pin channels between the macros hold no standard-cell rows and the macro's clock pin lies about 42 um into its channel, so the gate cannot sit beside the macro. The tree stage places it at the channel mouth, where the released levels place the macro's clock buffer, and adds no buffer of its own. The tree builder then drives each gated clock through one BUFx12 after the gate, at the mouth, so the macro's clock pin is still driven by a buffer, now behind the gate. The gate's clock pin then runs ahead of the macro's clock pin by the gate's delay and the channel wire, and the gate needs its enable before that earlier edge, while the chip enable's own path from R3 keeps only +55.5 ps at SS in the released frozen layout. The gate's enable therefore comes from a register of its own, loaded in the cycle before.
+The gate must be open in every cycle in which its macro's chip enable is high. The pin channels between the macros hold no standard-cell rows and the macro's clock pin lies about 42 um into its channel, so the gate cannot sit beside the macro. The tree stage places it at the channel mouth, where the other levels place the macro's clock buffer, and adds no buffer of its own. The tree builder then drives each gated clock through one BUFx12 after the gate, at the mouth, so the macro's clock pin is still driven by a buffer, now behind the gate. The gate's clock pin then runs ahead of the macro's clock pin by the gate's delay and the channel wire, and the gate needs its enable before that earlier edge. In release 1.0.1's frozen layout, on which this was decided, the gate's clock ran 110 to 145 ps ahead of the macro's, and the chip enable's own path from R3 kept only +55.5 ps at SS. The gate's enable therefore comes from a register of its own, loaded in the cycle before.
 
 Each lane has eight such registers (``function_gate``, ``pasid_gate``, ``steering_gate``), 32 in all. Each loads exactly the next state of its macro's chip enable: the bank decode of R3's next state (the slot's extract in R2: valid, function ID bits 9:8, completion, PASID prefix present, TH and steering index bit 8), or the table engine's next access to that macro (a write or an APB read of its table and bank, or a clear, which opens every gate for its 256 cycles). The registers are reset with the other control registers, so after a reset every gate is closed and every chip enable low. An assertion in each lane fails when a chip enable is high while its gate register is low. The simulator evaluates it in every bench run of ``make lp-test`` (all nine runs at RTL), and ``make lp-check-gate-fault`` shows it firing in the register test on a copy of the RTL whose function gate registers have lost their input (tests/cases/gate_enable_cut.patch). Sign-off's bench builds its simulator without assertions, so its runs do not evaluate it.
 
@@ -407,14 +337,14 @@ An edge that the gate removes changes no output. The fakeram model holds its las
 Synthesis, floorplan and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis uses the frozen script and settings at 709 ps: 60,282 cells, 19,503 of them flip-flops (synthesis report). Outline, macro rows, pins and fences are the released ones. R6 is repaired against the 21 ps uncertainty alone and the project's check holds it at 0 ps, as at the speed grade, because the reason-9 term is part of the level's logic. The clock tree uses the frozen level's low-threshold buffers, which leak less than the speed grade's super-low ones and meet 709 ps. Routing, the electrical stage and the M1 repair are the frozen level's stages.
+Synthesis uses the frozen script and settings at 709 ps, and the README gives the netlist's cell count. Outline, macro rows, pins and fences are the released ones. R6 is repaired against the 21 ps uncertainty alone and the project's check holds it at 0 ps, as at the speed grade, because the reason-9 term is part of the level's logic. The clock tree uses the frozen level's low-threshold buffers, which leak less than the speed grade's super-low ones and meet 709 ps. Routing, the electrical stage and the M1 repair are the frozen level's stages.
 
 The level has the speed grade's spare cells: 22 groups, 18 on a grid of six columns and three rows over the band between the macro rows and four in the quarters of the edit network, each with two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two inverters, a BUFx2, two scan flip-flops and a tie cell. The 286 cells (220 gates, 22 ties, 44 flip-flops) take 38.5 um2, 0.3% of the cell area. The gates are dont_touch, the flip-flops hang on the ungated tree with their scan inputs tied low, and the scan check counts them apart from the chains. The four lane groups beside the PASID macros stay as in the frozen level.
 
 Clock tree
 ~~~~~~~~~~
 
-The gate's clock pin is a sink of the register tree, as the macro buffer's input is at the released levels, and the tree builder balances it with the gate's delay, the BUFx12 after it and the channel wire. It balances that path below the sink only in part, so the macros' clock pins arrive some picoseconds after the registers' mean arrival, and the read cycle loses that much against a tree that clocks the macros with the registers. ``make lp-figures`` reads both from sign-off's database and parasitics at each corner (``scripts/timing_figures.tcl``), and the README gives them for the layout that stands.
+The gate's clock pin is a sink of the register tree, as the macro buffer's input is at the other levels, and the tree builder balances it with the gate's delay, the BUFx12 after it and the channel wire. It balances that path below the sink only in part, so the macros' clock pins arrive some picoseconds after the registers' mean arrival, and the read cycle loses that much against a tree that clocks the macros with the registers. ``make lp-figures`` reads both from sign-off's database and parasitics at each corner (``scripts/timing_figures.tcl``), and the README gives them for the layout that stands.
 
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
@@ -479,7 +409,7 @@ Each used flip-flop joins a chain of ``clk`` between two chain flip-flops on its
 The stage
 ~~~~~~~~~
 
-``make a1`` runs the stage on A0's routed DEF, which ``make grade`` rebuilds byte for byte, at a pinned thread count:
+``make a1`` ran the stage at commit ``5dcb940``, at a pinned thread count, on A0's routed DEF, which ``make grade`` rebuilt byte for byte at that commit. The speed grade has since been laid out anew, and the level's make include (a1/a1.mk) stays outside make. The stage's steps are:
 
 1. ``flow/revision_taps.tcl`` times A0 at SS for the slack of the tapped registers and the read data registers, and ``scripts/revision_plan.py`` writes the connections, the list of the spares used (``spares_used.tsv``: group, instance, cell and function), the area of the rule check and the report.
 2. ``scripts/revision_def.py cut`` takes off, from each read data net that the change cuts, the first via and the wires on M2 and M3 that lead to the multiplexer pin. M4 and M5 stay below the held via (V5), so that its landing keeps its area.
@@ -491,7 +421,7 @@ The stage
 Masks
 ~~~~~
 
-``make a1-check-masks`` compares the merged, flat drawn layers of A0's and A1's GDS. The eight masks from V1 to M5 change, and M1 and the masks from V5 to M9 are equal to A0's, with no area added or removed. Sign-off's frozen check holds base layers, pins, pin order, outline and the masks from V5 to M9 to A0's DEF. It also counts every new first via (VIA12) as a change of M1, because the via's bottom enclosure is an M1 shape, although each lies inside the M1 pin of the cell it lands on and the merged M1 mask does not change. A connection to a spare's output pin, where A0 has no via, needs such a via, and a via written without its M1 enclosure is refused by the database reader (ODB-0299). The item stays open in signoff/pending, and the project's mask comparison stands in for it.
+The mask comparison of a1/a1.mk (``a1-check-masks``) compares the merged, flat drawn layers of A0's and A1's GDS. The eight masks from V1 to M5 change, and M1 and the masks from V5 to M9 are equal to A0's, with no area added or removed. Sign-off's frozen check holds base layers, pins, pin order, outline and the masks from V5 to M9 to A0's DEF. It also counts every new first via (VIA12) as a change of M1, because the via's bottom enclosure is an M1 shape, although each lies inside the M1 pin of the cell it lands on and the merged M1 mask does not change. A connection to a spare's output pin, where A0 has no via, needs such a via, and a via written without its M1 enclosure is refused by the database reader (ODB-0299). The item stays open in signoff/pending, and the project's mask comparison stands in for it.
 
 Timing
 ~~~~~~
@@ -508,4 +438,4 @@ Sizing
 
 ``SLOTS`` is 4, the value that holds line rate with minimum-size TLPs (3.15 TLPs/ns, about 2.23 a cycle), and the largest of its range of 2 to 4.
 
-The block was planned at about 80,000 cells. The first synthesis of the whole RTL at ``SLOTS`` = 4 gave 57,491 cells, and the RTL as frozen gives about 60,000 cells (19,420 of them flip-flops) and 10,200 um2 of cell area beside 19,263 um2 of macros. ``SLOTS`` cannot rise further, so the planned size is corrected to 60,000 cells. The outline is sized from this netlist at 56% starting utilization, and the layout adds about 14,000 cells of taps, clock tree and repair buffers.
+The block was planned at about 80,000 cells. The first synthesis of the whole RTL at ``SLOTS`` = 4 gave 57,491 cells, and the RTL gives about 60,000 cells (19,420 of them flip-flops) and 10,200 um2 of cell area beside 19,663 um2 of macros. ``SLOTS`` cannot rise further, so the planned size is corrected to 60,000 cells. The outline is sized from the netlist at RTL freeze at 56% starting utilization. The layout adds taps, clock tree and repair buffers, and the README gives each level's synthesized and placed cell counts.

@@ -39,6 +39,49 @@ It took 40 minutes with ``--record``, which wrote runs/signoff.csv.
 
 The project's checks passed on this layout: scan shift through all 16 chains, no unknown control output after each reset, starting utilization 55.99%, SLVT 8.05% of cells, port registers within 6.7 ps of the mean arrival, R6 138.9 ps, and the floorplan check. The equivalence checker proved the final netlist equal to the RTL, and the hand-off views were written from this layout.
 
+Clock tree depth
+----------------
+
+The core clock reached the registers of this run's layout 229 ps after the ``clk`` port at TT and 314 ps at SS (mean arrivals, spread 17 ps). A register sat seven to nine cells below the port. The tree held 268 BUFx12, 1,383 BUFx8 and 27 BUFx4 in LVT, and 31 clock gates. The table gives rising-edge arrivals without derate, averaged over the 19,330 register paths (this run's layout and parasitics, TT and SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Fanout
+     - TT (ps)
+     - SS (ps)
+   * - port driver and 90 um to the root
+     - none
+     - 1
+     - 21
+     - 31
+   * - root buffer
+     - 1
+     - 2
+     - 30
+     - 43
+   * - levels 2 and 3
+     - 11
+     - 2 to 7
+     - 61
+     - 83
+   * - levels 4 to 6 (gates, gated roots, branches)
+     - 232
+     - 1.5 to 5.7
+     - 81
+     - 109
+   * - levels 7 to 9 and leaf nets
+     - 1,465
+     - 13 to 15
+     - 40
+     - 53
+
+Cell delay set the depth. Buffers and gates took 80% of the TT figure, at 25 to 30 ps a level, and the tree's wires 11%. The farthest register lay 246 um from the root, which two M5 stages cover. The levels came from the clock gates. 16,089 registers sat behind 31 gates of 72 to 672 flip-flops, and each gated net had its own tree with a root buffer, a branch level and leaves of at most 20. A gated register was therefore three or four buffers below its gate, and the sixteen egress gates sat at level 4. Ungated registers and macros were balanced to that arrival. The macros did not set the depth. Their branches left the tree at level 5 or 6, and the mouth buffer, a second buffer on each mouth net and 42 um of channel wire took 56 ps at TT.
+
+Estimates for a shallower tree were made on this layout. SLVT clock buffers would save about 24 ps at TT and 35 ps at SS, and raise the SLVT share by 2.3 points. Leaves of 40 sinks (BUFx12 or BUFx16f) would keep a 36 ps slew at SS, under the tree's 50 ps sink limit, and let a gated root drive its 15 leaves directly, which would remove one level. Gates cloned to the leaves (about 450) would leave four levels: a root, an M7 trunk and a branch level of fanout 8, and the leaf. That was estimated at 145 ps at TT and 200 ps at SS in LVT, with each enable fanning out to 15 to 37 gates. Because port budgets count from the mean arrival, the block gains setup only through the derate, which cost 18 ps on this layout's worst SS path and would cost about 12 ps. Hold pessimism would fall by as much, but coarser levels make balancing harder. The clock power (5.2 mW at TT) would barely change, because register pins and wire carried about 90% of the clock load. The speed grade's trees were built from these estimates (run record "Speed grade").
+
 Not run
 -------
 
